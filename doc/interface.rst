@@ -364,9 +364,25 @@ A new request starts when the request becomes active from hold. It is
 acknowledged when the acknowledge rises (the opposite status changes from
 ``coef_status`` 0 to not 0) while it is active, so an acknowledge left over
 from the previous request does not count. A change from one active value to
-another before the acknowledge starts the timeout again. The timeout verdict
-is raised exactly ``TIMEOUT`` cycles after the cycle in which the request was
-accepted, unless it was acknowledged by then. The checker keeps its state
+another, before or after the acknowledge, is taken as a new request with its
+own acknowledge and timeout. When the request and the acknowledge are
+accepted in the same cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request in that cycle
+     - Outcome
+   * - Starts from hold, or changes to another active value
+     - The acknowledge counts for the new request. No timeout runs.
+   * - Returns to hold before it was acknowledged
+     - Early release. The acknowledge comes too late.
+   * - Stays the same
+     - Acknowledged. The timeout verdict is raised exactly
+``TIMEOUT`` cycles after the cycle in which the request was accepted, unless
+it was acknowledged by then. Fields accepted in the expiry cycle apply first,
+so an acknowledge, a release or a change in that cycle prevents the
+verdict. The checker keeps its state
 through a loss of lock, and only the core reset clears it. Fields are
 compared in the cycle in which they are accepted, so the times of the two
 directions follow each lane's own frame timing.

@@ -1,0 +1,622 @@
+Specification
+=============
+
+The link-training analyzer watches both directions of an eight-lane
+400GBASE-KR8 backplane link while the two link partners train their transmit
+equalizers. On each of the 16 lane streams it finds the Clause 136 training
+frame, decodes the control and status fields, counts PRBS13 errors for every
+tap step and keeps a history of the steps. For each lane pair it checks the
+coefficient handshake of one direction against the status sent in the other.
+What it finds leaves as 128-bit event records on a valid/ready stream to the
+capture DMA, and you read its state through a 32-bit register port. The block
+is built in ASAP7 for a 1.125 GHz core clock.
+
+The design has two levels. The partition ``lta_quad`` handles two lane pairs
+and is placed four times, as ``u_quad0`` to ``u_quad3``. The top ``lta_top``
+stages the lane words, keeps the timestamp, merges the events into the capture
+FIFO and decodes the register port. The ports, frame format, lock rule,
+records, events, register map and resets are fixed by the *Interface* page.
+This page explains how the design meets it and how it is laid out, and it
+does not repeat the Interface tables.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - Top level
+     - ``lta_top``
+   * - Partition, placed four times
+     - ``lta_quad`` (``u_quad0`` to ``u_quad3``)
+   * - Core clock
+     - ``clk_core``, 1.125 GHz (888.9 ps)
+   * - Register-port clock
+     - ``clk_reg``, 100 MHz, asynchronous to ``clk_core``
+   * - Resets, active low
+     - ``rst_core_n``, ``rst_reg_n``
+   * - Timing modes
+     - ``func``, and ``shift`` (scan shift with both clocks at 100 MHz)
+   * - Sizing parameter of ``lta_quad``
+     - ``OFFSETS_PER_CYCLE``, 32 by default, 8 or 16 accepted
+   * - SRAM macros
+     - ``fakeram_256x64`` (four per partition), ``fakeram_256x128`` (two at
+       the top)
+
+Partition ``u_quad<q>`` takes top lanes ``4q`` to ``4q+3``. Its local lanes 0
+and 1 form one lane pair and local lanes 2 and 3 the other.
+
+Partition
+---------
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Each local lane has its own pipeline, and a pair checker sits between the two
+lanes of each pair. A lane word at the partition's ``lane_`` ports gives its
+event at the ``evt_`` ports exactly six cycles later, on every lane, with no
+arbitration on the way. The top and the pair checker rely on this, because
+they compare times across lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 1
+     - Input registers for the word and its valid, and one register for the
+       partition's timestamp
+   * - 2
+     - Two-word window and marker match at ``OFFSETS_PER_CYCLE`` offsets,
+       registered as a match vector
+   * - 3
+     - Lock update from the registered matches to lock state, lock offset and
+       frame position (the one-cycle lock path)
+   * - 4
+     - Aligner, a log-depth symbol shifter driven by the held lock offset
+   * - 5
+     - Field decoder: parity and complement checks, control and status
+       fields, precoding request and precoding removal
+   * - 6
+     - Change detection and pair-checker verdicts, registered at the ``evt_``
+       outputs
+
+The pipeline advances every cycle and carries the valid bit. The window, lock
+state, frame position, fields and checkers change only on valid words. A lane
+at 53.125 Gb/s fills 74% of the 1.125 GHz cycles with 64-bit words, so a frame
+of 16 valid words takes about 22 cycles (19.3 ns). Register groups that
+change only on valid words are behind clock gates.
+
+The PRBS13 checker works on the aligned, precoding-free pattern beside stages
+5 and 6. It counts pattern errors for the lane's open tap step. A tap step
+ends when the lane's own status field reports a coefficient update, because
+the pattern on a lane comes from the transmitter whose taps that lane's status
+reports. It also ends when the lane drops lock, so that the last tap setting
+gets its record (bit 32 of the record). The record goes into the lane's own
+history SRAM, a ring of 256 entries.
+
+A history read through the register slice that meets a record write of the
+same lane waits one cycle. The read of a record's low word loads all 64 bits
+into a holding register, which serves the following read of the high word, so
+a record written between the two reads can't tear the record. The record
+count, which saturates at 256 and is cleared by the core reset, tells you
+which entries are valid after a reset.
+
+Marker search and lock
+~~~~~~~~~~~~~~~~~~~~~~
+
+With ``OFFSETS_PER_CYCLE`` = P, the 32 symbol offsets are tested in 32/P
+groups, one group per valid word. The search dwells on a group for 16 valid
+words. Every marker shows in exactly one window per frame, so a dwell covers
+exactly one marker. The search holds its group while a candidate is confirmed
+and while the lane is locked, and it steps to the next group only after a
+dwell without a match.
+
+In the worst case the search starts just after the marker's group. It then
+spends one frame on each of the other 32/P - 1 groups, up to one frame waiting
+for the marker in the right group, and one frame for each further marker that
+the lock rule needs. The table gives the bound in frames of 16 valid words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OFFSETS_PER_CYCLE``
+     - Groups
+     - Lock within, base rule (2 markers)
+     - Lock within, late rule (3 markers)
+   * - 32
+     - 1
+     - 2 frames (32 valid words)
+     - 3 frames (48 valid words)
+   * - 16
+     - 2
+     - 3 frames (48 valid words)
+     - 4 frames (64 valid words)
+   * - 8
+     - 4
+     - 5 frames (80 valid words)
+     - 6 frames (96 valid words)
+
+At 8 offsets per cycle, acquisition is therefore at most three frames longer
+than at 32, or about 65 cycles at the lanes' 74% fill. Throughput stays one
+word per lane per cycle at every setting. The marker count and the miss count
+are both two bits wide, and the two thresholds are constants on the lock path,
+so the late lock rule changes only those constants.
+
+The lock update (stage 3) is the one-cycle lock path. It and the aligner must
+keep at least 10% of the period (89 ps) of setup slack at placement, because
+the first late change lands on this path.
+
+A frame is used only when its own marker matched at the lock offset. The
+fields and pattern of a frame whose marker was missed give no field change,
+no parity error and no pattern error. This keeps noise in a frame that the
+lane failed to frame from showing up as false events at the end of training.
+
+Pair checker
+~~~~~~~~~~~~
+
+The pair checker follows, for each direction of a lane pair, the request in
+one lane's control field and the acknowledge in the other lane's status
+field. Its verdicts (early release, no hold and timeout) and its rules are
+given in the Interface page, section *Pair checker*. The handshake model
+(page *Handshake model*) checks these rules against two partners at the
+smallest size where their requests collide. Writing the model settled the
+cases below, which the Interface rules leave open.
+
+The two lanes of a pair have their own frame timing, so a control change and
+an acknowledge can be accepted in the same cycle. A partner can't answer a
+frame in the cycle in which that frame passed the analyzer, because it must
+first receive the field word and then send its answer in a later frame. The
+checker therefore applies two rules in every cycle:
+
+* An acknowledge accepted in a cycle answers the request that was held before
+  that cycle.
+* A control change accepted in a cycle is judged against the acknowledges
+  accepted in earlier cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Accepted in the same cycle
+     - Outcome
+   * - Release to hold, and the acknowledge, for a request not yet
+       acknowledged
+     - Early release
+   * - Start of a request from hold, and the acknowledge
+     - The new request is not acknowledged. The status must return to not
+       updated and rise again.
+   * - Change to another active value, and the acknowledge, for a request not
+       yet acknowledged
+     - Not judged in the base design (premature request in the B stepping).
+       The new value is not acknowledged.
+
+A change to another active value after the acknowledge raises no hold and
+then counts as a new request, with its own acknowledge and timeout. In the
+cycle in which a timeout expires, the fields accepted in that cycle are
+applied first. An acknowledge in that cycle prevents the timeout, and a
+release or change in that cycle ends or restarts it.
+
+The verdicts are judged on the accepted fields. When every frame that carried
+a field value was missed or failed its parity check, the checker never sees
+that value and can raise a verdict against partners that kept the handshake.
+This can happen across a loss of lock, because the checker keeps its state
+while the lane searches again. The *Handshake model* page gives the
+sequences. Parity errors are reported as events and in ``STATUS``, but a
+single missed marker while locked is not reported.
+
+Top
+---
+
+The top's own logic is planned at about 14,000 cells, in the units below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Lane stage
+     - ``lta_lane_stage``
+     - Stages all 16 lane words and valids through two registers, and the
+       timestamp through the same two stages to every partition
+   * - Timestamp
+     - ``lta_timestamp``
+     - Free-running 48-bit count of ``clk_core`` cycles
+   * - Event merge
+     - ``lta_event_merge``, ``lta_event_queue``
+     - Registers the 16 partition event ports, tags each event with its lane
+       and the timestamp of its lane word, keeps a four-event queue per lane
+       with the sticky overflow flag, and merges round-robin into 128-bit
+       records
+   * - Capture FIFO
+     - ``lta_capture_fifo``, ``lta_sram_256x128``
+     - 512 records in two banks (even and odd entries), writes first in a
+       bank, a two-record output buffer, and the valid/ready stream
+   * - Register crossing
+     - ``lta_reg_crossing``, ``lta_sync``
+     - Four-phase handshake from ``clk_reg`` to ``clk_core`` through
+       synchronizers
+   * - Register decode
+     - ``lta_reg_decode``
+     - Top registers, and one-cycle requests to a partition's register slice
+   * - Reset synchronizers
+     - ``lta_reset_sync``
+     - One per clock domain
+
+A lane word at the top's ``lane_`` ports reaches its partition two cycles
+later and leaves it as an event eight cycles after it was at the top's ports,
+on every lane. The merge takes the timestamp of each event from this fixed
+latency. The capture FIFO drains one record per cycle while ``evt_ready`` is
+high, whatever the pattern of ready, because both banks are read in every
+cycle without a write and the output buffer makes up the read slot that a
+write takes.
+
+Clocks and resets
+-----------------
+
+``clk_core`` runs every port except the register port, which runs on
+``clk_reg`` at 100 MHz. The two clocks are asynchronous, and only the register
+crossing and the reset synchronizers join them.
+
+Each reset is asserted asynchronously at its pin and released through a
+two-flop synchronizer with asynchronous clear in its own domain, followed by
+two flops without clear. Every synchronous reset and every clock-gate enable
+of the domain is driven from the last of the four flops, so all logic sees
+both edges of a reset on a clock edge. A reset forces every clock-gate enable
+on, so flops behind a gate are reset too. All other flops use synchronous
+reset and are scan flops. The partition's ``rst_core_n`` is a synchronous
+reset, driven by a register from the top's core synchronizer.
+
+The minimum reset lengths, and what each reset does alone, are given in the
+Interface page, section *Clocks and resets*. In short, ``rst_core_n`` must be
+low for at least 16 ``clk_core`` cycles, which covers the synchronizer and the
+12 cycles that clear the lane stages, the partition pipeline and the event
+path. ``rst_reg_n`` must be low for at least 4 ``clk_reg`` cycles (40 ns). A
+core reset alone clears all core state and the capture FIFO, but not the
+register crossing, and a register request waits until it ends. A register
+reset alone clears the crossing and abandons a transfer in flight, and the
+core keeps running.
+
+Floorplan
+---------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The partition is a rectangle 1.5 times as tall as it is wide, routed on M1 to
+M6. Two figures set its size. The utilization target is 46%, counting every
+placed standard cell (taps, port buffers, scan flops, clock tree and repair
+buffers included) and the four SRAMs over the core. The SRAM arrangement
+needs a minimum core width. The table estimates the placed area from the
+planned cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area (um2)
+   * - Standard cells at 0.115 um2 on average (planned count)
+     - 26,000
+     - 2,990
+   * - History SRAMs, 16.72 um by 42 um
+     - 4
+     - 2,809
+   * - Tap cells, about five in each of 514 rows
+     - 2,500
+     - 73
+   * - Port buffers (``BUFx2``), one on each port bit except the clock
+     - 529
+     - 39
+   * - SRAM hold buffers, about five on each of the 296 SRAM inputs
+     - 1,480
+     - 108
+   * - Total
+     -
+     - 6,019
+
+At 46% this area needs a core of 13,085 um2, or 93.4 um by 140.1 um at 1.5:1.
+The SRAM arrangement below needs a core at least 91.94 um wide. The core
+takes the smallest width that holds it, 91.962 um on the 0.054 um site grid,
+and a 1.08 um margin on each side gives an outline 94.122 um wide. The outline
+is 1.5 times as tall as that, rounded down to whole rail pairs, so the core is
+138.78 um and the outline 140.94 um tall. The planned area fills 47.2% of this
+core, close to the target.
+
+The count is an estimate, so the outline is checked again at the first
+placement with scan, and utilization is measured on the routed partition.
+Because the SRAM arrangement fixes the width, a smaller placed area can only
+be brought to 46% by narrowing the west band.
+
+Lanes enter on the west edge, with local lanes 0 and 1 in the south half and
+lanes 2 and 3 in the north half. The west 40.5 um of the core, at full
+height, is kept free of macros for the marker search and aligner, whose wide
+windows make this area wire-bound.
+
+The four history SRAMs stand in the east part, two against the south edge and
+two against the north edge, back to back. Each SRAM has all its pins on one
+of its 42 um sides, and each pin edge needs 9 um in front of it. In each pair
+the western SRAM is in R0 with its pins facing west to the lane logic, and the
+eastern one is mirrored (MY) with its pins facing east. From x = 40.5 um the
+pair with its two aisles takes 9 + 16.72 + 16.72 + 9 = 51.44 um and reaches
+the core's east edge, so the eastern aisle is the east strip. The band
+between the south and north SRAMs is 138.78 - 2 x 42 = 54.8 um tall and holds
+the decoders, PRBS checkers, pair checkers and record logic. The event and
+register-slice registers sit in that band and in the east strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - West
+     - ``lane_valid``, ``lane_data``, ``ts_value``, ``rst_core_n``,
+       ``scan_en``, ``scan_in``
+   * - East
+     - ``evt_valid``, ``evt_data``, ``rs_*``, ``scan_out``
+   * - South-west corner
+     - ``clk_core``
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top has two columns of two partitions beside a central spine, all four
+partitions in R0. ``u_quad0`` and ``u_quad1`` form the west column and take
+lanes 0 to 7 on their west edges. ``u_quad2`` and ``u_quad3`` form the east
+column. Channels between partitions, and between a partition and the die
+edge, are at most 12 um wide. The top routes on M1 to M7, and over a partition
+it can use only M7, which runs vertically, so every east-west top signal uses
+a channel.
+
+The spine holds one capture SRAM above and one below the middle, standing
+upright against one side of the spine with its pin edge toward the spine's
+logic column. The FIFO's write and read registers sit in that column, with
+the timestamp, the event merge and the register decode near its middle. The
+spine is 46 um wide: 16.72 um for the SRAM, a 9 um pin aisle, and a 20 um
+logic column.
+
+With a partition outline of W by H, the die is 2 x 12 + 2 W + 46 um wide and
+3 x 12 + 2 H um tall. The 94.122 um by 140.94 um outline gives a die of about
+258 um by 318 um. The die is built from the routed partition's outline, never
+from its core.
+
+Lanes 8 to 15, the timestamp for the west column, the reset of the west
+column and the scan signals bound for the spine and the east column all cross
+the west column in its three horizontal channels. The second lane stage in
+the spine then drives the east column's west edges directly. Events and
+register slices of the east column return to the spine through its edge
+channels, and the stream and register port reach the east edge through its
+middle channel. A 12 um channel has 250 M4 tracks and 187 M6 tracks, so the
+counts below use about half of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channels
+     - Signals
+     - Count
+   * - West column, three channels
+     - Lanes 8 to 15 (8 x 65), timestamp for two partitions (2 x 48), scan
+       inputs of the east column and the top's chains (8 + 4), ``scan_en``,
+       partition resets (2)
+     - 631, about 210 a channel
+   * - East column, south and north edge channels
+     - Events and register slice of one partition each (4 + 128 + 1 + 32 +
+       46)
+     - 211 each
+   * - East column, middle channel
+     - Event stream (130), register port (83), ``clk_reg`` and ``rst_reg_n``,
+       scan outputs of the west column and the top's chains (12)
+     - 227
+
+Clocking
+--------
+
+``clk_core`` enters at the top's south-west corner. The top's tree is a
+designed trunk, with buffers in the channels and the spine, to the four
+partition clock pins (at each partition's south-west corner), the top's flops
+and the two capture SRAMs. The capture SRAMs hang on the same tree as the top's
+flops, not on a separate macro tree.
+
+Each partition has its own tree, with insertion delay L measured on the routed
+partition. The top's branch to a partition pin is built to arrive L earlier
+than the top's own flops, so partition flops and top flops see one arrival.
+The targets at the slow corner are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Insertion delay from the top clock pin
+     - 595 ps
+   * - Skew within a partition
+     - 80 ps
+   * - Skew across the hierarchy
+     - 100 ps
+
+``clk_reg`` has its own small tree from the east edge to the register
+crossing, its synchronizers and the top's ``clk_reg`` scan chain.
+
+Power
+-----
+
+The partition grid uses the M1 rails, M2, and straps on M5 and M6, with its
+supply pins on M6. The top adds M7 straps (sharing M7 with signals) and a mesh
+on M8 and M9, and it is fed at bump sites on M9 on a 50 um grid for each
+rail. The SRAMs' supply pins connect to the grid of their level.
+
+The static drop limit of 3% per rail is shared between the levels, because
+their drops add. The partition may drop 1% and the top 2%. The SRAMs are taken
+at fixed power in the analysis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power each
+     - Count
+     - Total
+   * - ``fakeram_256x64``
+     - 3 mW
+     - 16 (4 per partition)
+     - 48 mW
+   * - ``fakeram_256x128``
+     - 5 mW
+     - 2
+     - 10 mW
+
+Test
+----
+
+The design uses full scan with the ASAP7 ``SDFH`` scan flops. Their only
+output is inverted, so each chain inverts its data once per flop. There are
+20 chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Owner
+     - Clock
+   * - 0 to 15 (chain ``4q+c`` is chain ``c`` of ``u_quad<q>``)
+     - Partitions, four each
+     - ``clk_core``
+   * - 16 to 18
+     - Top
+     - ``clk_core``
+   * - 19
+     - Top
+     - ``clk_reg``
+
+No chain mixes clocks or ends on a synchronizer's first stage. The four flops
+with asynchronous clear in the two reset synchronizers stay plain flops.
+Clock gates are ASAP7 ``ICG`` cells behind a wrapper, with the test enable
+tied to ``scan_en``, so flops behind a closed gate still shift. In ``shift``
+mode both clocks run at 100 MHz. Apply both resets after a scan operation.
+The chains are stitched by placement after the first global placement, and
+their order is written out for the shift simulation.
+
+Timing budget
+-------------
+
+At the slow corner (SS, 0.63 V, 100 C) with 5% on-chip variation on cells and
+nets, the 888.9 ps period less 27 ps of setup uncertainty leaves 861.9 ps.
+Hold is checked at the slow and fast corners with 8 ps of uncertainty. The
+SRAM views are typical only, so their instances are derated by 10%, and every
+figure that rests on them is an estimate. SLVT cells are limited to 32% of the
+cells. The SRAM inputs need 50 ps of hold at every corner, which takes the
+hold buffers counted in the floorplan.
+
+The top's port budgets are the locked limits. Each is counted from the mean
+clock arrival at the top's port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget outside the top
+     - Left inside the top
+   * - ``lane_valid``, ``lane_data`` (in)
+     - ``clk_core``
+     - 400 ps
+     - 461.9 ps to the first lane stage
+   * - ``evt_valid``, ``evt_data`` (out), ``evt_ready`` (in)
+     - ``clk_core``
+     - 445 ps
+     - 416.9 ps
+   * - ``reg_*`` (in and out)
+     - ``clk_reg``
+     - 4 ns
+     - 6 ns less uncertainty
+
+Every port is driven by a ``BUFx2`` and loaded with 10 fF. The budgets assume
+that the chip's registers on the other side of these ports are clocked with
+the same latency as the mean arrival at the top's port registers, at every
+corner. This is a requirement on the chip. Any difference between the two
+latencies adds to or takes from the budget one for one. The *Integration
+notes* page repeats this for the chip team.
+
+The partition's port budgets are derived from the top's path between its own
+register and the partition's port register. Both registers are counted from
+the mean clock arrival, so the top's part also carries the 100 ps skew across
+the hierarchy. At the slow corner an LVT ``SDFHx1`` gives about 55 ps from
+clock to output into a short wire, and a route with LVT ``BUFx4f`` repeaters
+every 25 um takes about 1 ps per um. These figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - The top's part
+     - Delay outside (max, min)
+     - Left inside the partition
+   * - ``lane_valid``, ``lane_data``, ``ts_value``, ``rst_core_n``,
+       ``rs_req``, ``rs_we``, ``rs_addr``, ``rs_wdata``, and ``scan_en``,
+       ``scan_in`` in ``func``
+     - 55 ps clock to output, up to 250 um of route (250 ps), 100 ps skew,
+       25 ps margin
+     - 430 ps, 0 ps
+     - 431.9 ps from the pin to the register
+   * - ``evt_valid``, ``evt_data``, ``rs_ack``, ``rs_rdata``, and
+       ``scan_out`` in ``func``
+     - Up to 220 um of route (220 ps), 25 ps setup, 100 ps skew, 25 ps
+       margin
+     - 370 ps, 0 ps
+     - 491.9 ps from the register to the pin
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
+     - Half of the 10 ns shift period, because the scan ports run to the
+       top's scan ports without a register between
+     - 5 ns, 0 ns
+     - 5 ns less uncertainty
+
+The longest input route is the timestamp from the spine to the west edge of a
+west-column partition. The longest output route runs from the east edge of an
+east-column partition through its edge channel back to the spine. The
+partition needs far less than it keeps, because every port is registered
+right at the pin. The minimum of 0 ps assumes one clock arrival at both ends,
+so hold across the boundary is judged in the flat timing run across the
+hierarchy, not by the budgets.
+
+Late changes
+------------
+
+Two changes follow the netlist freeze. Each is a script on the routed base
+``lta_quad`` database, applied to the base on its own, with at most 400 cells
+added or moved. The top and the clock tree stay frozen, and new flops join
+existing clock leaves and scan chains. Each change has an RTL patch in
+``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
+the changed layout against the patched RTL, and its own sign-off run at both
+levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - What it does
+     - Where it lands
+   * - Lock rule
+     - The lane locks after three consecutive markers at one offset instead
+       of two, and drops lock after four misses instead of three.
+     - The two threshold constants on the one-cycle lock path. The two-bit
+       counters already fit the new thresholds.
+   * - Premature request (B stepping)
+     - A request that changes from one active value to another before the
+       partner acknowledges it sets a sticky bit for its lane.
+     - ``STATUS`` bits 19:16 of the partition, reserved and read as zero in
+       the base, with four new flops and the detection beside each pair
+       checker.
+
+The premature request is the case that the base pair checker leaves unjudged,
+and its rule in the same-cycle cases is given in the pair-checker section
+above. The handshake model already checks it against the partners.
+
+Verification
+------------
+
+The self-checking testbench is written from the Interface page and checks the
+top against its own reference model. The lane-level bench of ``lta_quad``
+covers the search bound above at 8, 16 and 32 offsets under both lock rules.
+The handshake model is run with ``make model``, and each of its
+counterexamples is a case in the handshake run of the bench. The *Design
+review* page lists the findings on this plan and the run that covers each.
