@@ -7,7 +7,7 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives a failing case that was shown on the plan, its
 severity, the fix now in the plan, and the test or run that covers it. Bench
 runs are named by their plusarg. Runs marked *planned* have not been made
-yet.
+yet, and a row marked *open* has a run whose result misses its target.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +92,22 @@ yet.
        before taps (73 um2), port buffers (39 um2) and SRAM hold buffers
        (108 um2), so the placed partition reads 47.4%.
      - serious
-     - The outline is sized from the first placement with scan, utilization
-       is measured on the routed partition, and the top's die is built from
-       the partition's outline.
-     - Utilization script on the routed partition (planned)
+     - The macro arrangement sets the core width and the 1.5:1 aspect its
+       height, utilization is measured on the routed partition, and the
+       top's die is built from the partition's outline. Synthesis gives about
+       12,600 cells instead of 26,000, so the partition now reads below the
+       target, and reaching it would need a west band narrower than 40 um or
+       more logic than the function needs.
+     - Utilization check of the floorplan script on the routed partition.
+       The first partition layout run reads 41.5% (open).
    * - R10
      - Entries 0 and 1 are stored and entry 2 is written, so the read of
        entry 0 and the write of entry 2 meet in the even bank, and the stream
        loses a cycle whenever the backlog is even.
      - minor
-     - Writes have priority in a bank, both banks are read in a cycle without
-       a write, and a two-record output buffer makes up the lost slot.
+     - Writes have priority in a bank, and each bank reads ahead into buffer
+       slots in every cycle without a write, which makes up the lost slot
+       (see E).
      - ``test=stream``, ``evt_ready`` gaps of odd and even length with the
        drain rate measured (planned)
    * - R11
@@ -154,3 +159,17 @@ yet.
      - A frame's fields and pattern are used only when its own marker matched
        at the lock offset.
      - ``test=lock``, frames with missed markers (planned)
+   * - E
+     - At a sustained drain of one record per cycle while records arrive, a
+       two-record output buffer needs each bank's next record in exactly the
+       cycle in which it is sent. A write to that bank in that cycle blocks
+       the read, and the stream shows gaps while records are stored. A
+       simulated variant with two records gave 3,801 gaps.
+     - serious
+     - Four buffer slots, two for each bank, and one output register. In
+       every cycle without a write, a bank reads its next entry once that
+       entry's slot is free, one cycle ahead of need, so a read lost to a
+       write is made up. ``FIFO_LEVEL`` still counts at most 514 records.
+     - ``test=stream``, which measures the drain rate through ``evt_ready``
+       gaps of odd and even length (1.000 records per ready cycle with a
+       backlog)

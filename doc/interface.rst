@@ -378,7 +378,9 @@ accepted in the same cycle:
    * - Returns to hold before it was acknowledged
      - Early release. The acknowledge comes too late.
    * - Stays the same
-     - Acknowledged. The timeout verdict is raised exactly
+     - Acknowledged.
+
+The timeout verdict is raised exactly
 ``TIMEOUT`` cycles after the cycle in which the request was accepted, unless
 it was acknowledged by then. Fields accepted in the expiry cycle apply first,
 so an acknowledge, a release or a change in that cycle prevents the

@@ -9,8 +9,10 @@ partner 0's frames and lane 1 partner 1's frames. Each lane is a queue from
 its partner to the analyzer's tap and a second queue from the tap to the other
 partner, so the tap can sit anywhere on the link. The analyzer sees one frame
 at a time on each lane, may miss a frame, and runs the pair checker of both
-directions cycle by cycle, as given in the Interface page, section *Pair
-checker*.
+directions cycle by cycle. The checker in the model has the state and the
+next-state rules of the design's pair checker, and a reference applies the
+Interface rules (Interface page, section *Pair checker*) to every frame as it
+passes the tap.
 
 You run it from the repository root with ``make model``. It generates the
 verifier with ``rumur``, compiles it with ``cc -O2 -mcx16`` and runs it on four
@@ -65,7 +67,8 @@ What the model checks
    * - Left-over acknowledge never taken
      - With legal partners, a request never starts at the tap while the
        other lane's status still shows updated. The checker counts only an
-       acknowledge that rises in a later cycle.
+       acknowledge that rises, so one left over from the previous request
+       never counts.
    * - Verdicts raised exactly in the violating traces
      - While no frame has been missed, the checker's early release, no hold,
        timeout and premature-request flags in every cycle equal those of a
@@ -84,7 +87,10 @@ now, so that the change can be written from the same rules.
 Each check was seen to fail on a changed copy of the model:
 
 * a timer that expires one cycle early,
+* an acknowledge in the expiry cycle that doesn't prevent the timeout,
 * a release judged with the acknowledge of its own cycle,
+* a checker that ignores an acknowledge accepted in the cycle of a new
+  request, and the same change made to the reference alone,
 * partners that answer in the cycle in which a frame passed the tap,
 * a requester that releases without the acknowledge,
 * a requester that returns to rest without waiting for not updated,
@@ -99,15 +105,22 @@ What the modelling had to decide
   tap, because it must first receive the field word and then send a later
   frame. Without this rule the Interface rules misjudge legal partners. The
   model then fails on a release that passes the tap before its acknowledge.
-* An acknowledge accepted in a cycle answers the request held before that
-  cycle, and a control change accepted in a cycle is judged against the
-  acknowledges of earlier cycles. These two rules follow from the one above,
-  and the *Specification* page, section *Pair checker*, lists the outcome of
-  each same-cycle case.
+* A control change accepted in a cycle is judged against the acknowledges of
+  earlier cycles. A release and an acknowledge in one cycle therefore give an
+  early release, and a change to another active value gives a no hold only
+  when the old value was acknowledged in an earlier cycle.
+* An acknowledge accepted in the cycle in which a request starts from hold or
+  changes to another active value counts for the new request, and no timeout
+  runs. A legal partner can't raise the acknowledge in the cycle in which its
+  request starts at the tap, so this rule matters only after a missed frame
+  or with a partner that breaks the handshake. After a missed start, counting
+  the acknowledge avoids a false early release (see *Counterexamples*).
 * In the cycle in which a timeout expires, the fields accepted in that cycle
   are applied first.
-* A change to another active value after the acknowledge starts a new
-  request, with its own acknowledge and timeout.
+* A change to another active value, before or after the acknowledge, starts
+  a new request with its own acknowledge and timeout.
+* The checker keeps its acknowledged flag through a release, as the design
+  does. Only an active request reads the flag, so the reference may clear it.
 * Each frame carries one field change. A missed frame stands for all the
   frames that carried that value, because frames that repeat a value change
   nothing.
@@ -145,41 +158,49 @@ Results
      - Result
    * - Timeout 2, one frame in flight on each side of the tap, one miss
        (``make model``)
-     - 3,259,899
-     - 10,037,521
-     - 12 s
+     - 4,094,388
+     - 12,676,746
+     - 15 s
      - pass
    * - As above, timeout 3
-     - 6,709,295
-     - 20,658,395
-     - 25 s
+     - 7,830,584
+     - 24,229,200
+     - 27 s
      - pass
    * - As above, two misses
-     - 14,510,078
-     - 44,205,377
-     - 58 s
+     - 18,509,135
+     - 56,597,969
+     - 66 s
      - pass
    * - As above, two frames in flight on each side
-     - more than 300 million
+     - more than 79 million
      -
-     - over 5 minutes
+     - not finished in 5 minutes
      - cut down
 
 Counterexamples
 ---------------
 
 With no missed frame the checker is exact. A missed frame can hide a field
-value from it, and then it can raise a verdict against legal partners. These
-traces were found by holding the checker to the legal partners after a miss
-(``make model-strict`` prints the first). Each becomes a case in the
-handshake run of the testbench, which checks that the design raises exactly
-the verdict that the Interface rules give for the accepted fields.
+value from it, and then it can raise a verdict against legal partners.
+``make model-strict`` holds the checker to the legal partners after a miss
+and prints the first trace it finds. To find every kind, the strict check was
+also run with the missed step restricted to one of request start, release,
+status rise and status return, and with one verdict checked at a time. Four
+of these twelve runs fail, with the sequences below, and the other eight
+pass. A single miss never gives legal partners a premature-request flag, and
+it gives a no hold only after a missed release.
+
+The handshake run of the testbench does not drive these sequences yet. A
+bench case for one of them corrupts the marker of each frame that carries the
+missed step, or of fewer than three in a row to keep the lane locked, because
+in a real link a value lasts several frames. It then checks that the design
+raises exactly the verdict that the Interface rules give for the accepted
+fields.
 
 In the sequences, lanes 0 and 1 are the two lanes of one pair. A step marked
 *missed* is carried only by frames whose markers are corrupted, and every
-other step is accepted. In a real link a value lasts several frames, so the
-bench corrupts the marker of each frame that carries it, or fewer than three
-in a row to keep the lane locked.
+other step is accepted.
 
 **Missed acknowledge.** Lane 0 gets an early release that its partner did not
 commit.
@@ -189,13 +210,13 @@ commit.
 #. Lane 0 control returns to hold. Early release for lane 0.
 #. Lane 1 status returns to not updated. No change is seen.
 
-**Missed release.** Lane 0 gets a no hold that its partner did not commit.
+**Missed release.** Lane 1 gets a no hold that its partner did not commit.
 
-#. Lane 0 control changes from hold to increment.
-#. Lane 1 status changes to updated.
-#. Lane 0 control returns to hold (*missed*).
-#. Lane 1 status returns to not updated.
-#. Lane 0 control changes to decrement. No hold for lane 0.
+#. Lane 1 control changes from hold to decrement.
+#. Lane 0 status changes to updated.
+#. Lane 1 control returns to hold (*missed*).
+#. Lane 0 status returns to not updated.
+#. Lane 1 control changes to increment. No hold for lane 1.
 
 **Missed status return.** The left-over acknowledge hides the next one, and
 lane 1 gets an early release.
@@ -211,17 +232,29 @@ lane 1 gets an early release.
    ``TIMEOUT`` cycles pass between steps 5 and 7, a timeout for lane 1 comes
    first.
 
-**Missed start, acknowledged in the same cycle.** The request and its
-acknowledge are first accepted in one cycle.
+**Missed start, acknowledged before the request is seen.** The acknowledge
+is accepted while the checker still sees hold, so it looks left over when the
+request appears.
 
-#. Lane 1 control changes from hold to increment (*missed*).
-#. In one cycle, lane 1's next frame (increment) and lane 0's status change to
-   updated are accepted. The request starts in this cycle, so the acknowledge
-   does not count for it.
+#. Lane 1 control changes from hold to decrement (*missed*).
+#. Lane 0 status changes to updated. Lane 1's request is still hold in the
+   checker, so the acknowledge counts for nothing.
+#. In a later cycle, lane 1's next frame, which still carries decrement, is
+   accepted. The request starts, and no acknowledge rises.
 #. Lane 1 control returns to hold. Early release for lane 1.
 
-The same-cycle rules also give cases without a miss, which the bench covers in
-the same run. A release and an acknowledge accepted in one cycle give an early
-release. A change to another active value and an acknowledge in one cycle give
-no verdict, and the new value is not acknowledged. An acknowledge accepted in
-the cycle in which the timeout would expire prevents the timeout.
+If the status change of step 2 and the frame of step 3 are accepted in the
+same cycle, the acknowledge counts for the new request and no verdict is
+raised. Under the earlier rule, in which an acknowledge answered only the
+request held before its cycle, this same-cycle order also gave a false early
+release. A run of the strict check with the missed start restricted to this
+order passes, and the same run with the earlier rule fails.
+
+The same-cycle rules also give cases without a miss, which need a partner
+that breaks the handshake and belong in the same bench run. A release and an
+acknowledge accepted in one cycle give an early release. A start from hold or
+a change to another active value, with an acknowledge in the same cycle,
+gives an acknowledged request and no timeout, and the change also gives a no
+hold if the old value was acknowledged. An acknowledge, a release or a
+change accepted in the cycle in which the timeout would expire prevents the
+timeout.

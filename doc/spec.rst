@@ -156,57 +156,108 @@ Pair checker
 
 The pair checker follows, for each direction of a lane pair, the request in
 one lane's control field and the acknowledge in the other lane's status
-field. Its verdicts (early release, no hold and timeout) and its rules are
-given in the Interface page, section *Pair checker*. The handshake model
-(page *Handshake model*) checks these rules against two partners at the
-smallest size where their requests collide. Writing the model settled the
-cases below, which the Interface rules leave open.
+field. Its verdicts (early release, no hold and timeout) and its rules,
+including the outcome when a control change and an acknowledge are accepted
+in the same cycle, are given in the Interface page, section *Pair checker*.
+The handshake model (page *Handshake model*) checks these rules against two
+partners at the smallest size where their requests collide.
 
-The two lanes of a pair have their own frame timing, so a control change and
-an acknowledge can be accepted in the same cycle. A partner can't answer a
-frame in the cycle in which that frame passed the analyzer, because it must
-first receive the field word and then send its answer in a later frame. The
-checker therefore applies two rules in every cycle:
-
-* An acknowledge accepted in a cycle answers the request that was held before
-  that cycle.
-* A control change accepted in a cycle is judged against the acknowledges
-  accepted in earlier cycles.
+Each direction keeps the request and the acknowledge of the previous cycle,
+an acknowledged flag, and a timer that counts down from ``TIMEOUT``. A
+request is new when it becomes active or changes to another active value. In
+every cycle the checker judges a control change against the acknowledged flag
+left by earlier cycles, and then updates the flag and the timer with the
+fields of this cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Accepted in the same cycle
-     - Outcome
-   * - Release to hold, and the acknowledge, for a request not yet
-       acknowledged
-     - Early release
-   * - Start of a request from hold, and the acknowledge
-     - The new request is not acknowledged. The status must return to not
-       updated and rise again.
-   * - Change to another active value, and the acknowledge, for a request not
-       yet acknowledged
-     - Not judged in the base design (premature request in the B stepping).
-       The new value is not acknowledged.
+   * - Request in the cycle
+     - Verdict
+     - Acknowledged flag
+     - Timer
+   * - Starts from hold
+     - None
+     - Set if the acknowledge rises in this cycle, else cleared
+     - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
+   * - Changes to another active value
+     - No hold if the flag was set. Otherwise none in the base design, and
+       premature request in the B stepping.
+     - Set if the acknowledge rises in this cycle, else cleared
+     - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
+   * - Stays active
+     - Timeout if the timer expires and the acknowledge does not rise
+     - Set if the acknowledge rises
+     - Stopped on the acknowledge or the expiry, else counts down
+   * - Returns to hold
+     - Early release if the flag was not set
+     - Kept, and not read while on hold
+     - Stopped
 
-A change to another active value after the acknowledge raises no hold and
-then counts as a new request, with its own acknowledge and timeout. In the
-cycle in which a timeout expires, the fields accepted in that cycle are
-applied first. An acknowledge in that cycle prevents the timeout, and a
-release or change in that cycle ends or restarts it.
+A legal partner can't raise the acknowledge in the cycle in which its
+request starts at the analyzer, because it must first receive the field word
+and then answer in a later frame. An acknowledge in the cycle of a new
+request is therefore seen only after a missed frame or from a partner that
+breaks the handshake. After a missed start, the request's first accepted
+frame can arrive together with the acknowledge, and counting the acknowledge
+for the new request avoids a false early release when the request returns to
+hold. A release, by contrast, is judged without the acknowledge of its own
+cycle, so a partner that releases as the acknowledge arrives still gets an
+early release.
+
+The timer is a 24-bit down-counter behind a clock gate, clocked only in the
+cycle of a new request and while the request waits. ``TIMEOUT`` = 0 leaves it
+stopped.
 
 The verdicts are judged on the accepted fields. When every frame that carried
 a field value was missed or failed its parity check, the checker never sees
 that value and can raise a verdict against partners that kept the handshake.
 This can happen across a loss of lock, because the checker keeps its state
-while the lane searches again. The *Handshake model* page gives the
-sequences. Parity errors are reported as events and in ``STATUS``, but a
-single missed marker while locked is not reported.
+while the lane searches again. For example, an acknowledge accepted before
+the first accepted frame of a request whose start was missed looks left over,
+and the release that follows gives an early release. The *Handshake model*
+page gives the sequences. Parity errors are reported as events and in
+``STATUS``, but a single missed marker while locked is not reported.
+
+Size
+~~~~
+
+The plan estimated the partition at about 26,000 cells. Synthesis gives
+about half of that at every accepted ``OFFSETS_PER_CYCLE``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``OFFSETS_PER_CYCLE``
+     - Cells
+     - Registers
+     - Area with the four SRAMs (um2)
+   * - 32
+     - 12,584
+     - 3,309
+     - 4,491.8
+   * - 16
+     - 12,458
+     - 3,265
+     - 4,472.4
+   * - 8
+     - 12,299
+     - 3,237
+     - 4,465.9
+
+The marker search finds runs of 16 equal symbols by doubling, from runs of 2
+to runs of 4, 8 and 16, and neighbouring offsets share these terms. Searching
+all 32 offsets in one group therefore costs only 285 cells more than
+searching 8 offsets in four groups.
+The parameter stays at 32, which gives the shortest lock and the size nearest
+the plan. The sign-off limits keep their ceiling of 52,000 cells, twice the
+planned size.
 
 Top
 ---
 
-The top's own logic is planned at about 14,000 cells, in the units below.
+The top's own logic was planned at about 14,000 cells and synthesizes to
+14,435 cells, 9,116 of them registers. It is made of the units below.
 
 .. list-table::
    :header-rows: 1
@@ -230,7 +281,8 @@ The top's own logic is planned at about 14,000 cells, in the units below.
    * - Capture FIFO
      - ``lta_capture_fifo``, ``lta_sram_256x128``
      - 512 records in two banks (even and odd entries), writes first in a
-       bank, a two-record output buffer, and the valid/ready stream
+       bank, four buffer slots, an output register, and the valid/ready
+       stream
    * - Register crossing
      - ``lta_reg_crossing``, ``lta_sync``
      - Four-phase handshake from ``clk_reg`` to ``clk_core`` through
@@ -245,10 +297,31 @@ The top's own logic is planned at about 14,000 cells, in the units below.
 A lane word at the top's ``lane_`` ports reaches its partition two cycles
 later and leaves it as an event eight cycles after it was at the top's ports,
 on every lane. The merge takes the timestamp of each event from this fixed
-latency. The capture FIFO drains one record per cycle while ``evt_ready`` is
-high, whatever the pattern of ready, because both banks are read in every
-cycle without a write and the output buffer makes up the read slot that a
-write takes.
+latency.
+
+The capture FIFO stores even entries in one capture SRAM and odd entries in
+the other, and a write has priority over a read in its bank. Behind the banks
+are four buffer slots, one for each value of an entry's two low bits, so each
+bank feeds two of them. The oldest buffered record moves into the output
+register, which drives ``evt_valid`` and ``evt_data``. A bank reads its next
+entry in every cycle in which it is not written and the slot for that entry
+is free, that is once the entry four places earlier has moved to the output
+register. The reads then run one cycle ahead of need, which makes up a read
+lost to a write, so the stream drains one record per cycle while
+``evt_ready`` is high, whatever the pattern of ready and of the writes.
+
+The plan had a two-record output buffer. With it, a bank must deliver its
+next record in exactly the cycle in which the buffer needs it, and at a
+sustained drain of one record per cycle a write to that bank in that cycle
+leaves a gap in the stream while records are stored. In simulation, a
+variant with two slots gave 3,801 such gaps.
+
+``FIFO_LEVEL`` counts each record from the merge's grant until it leaves the
+output register, so records still in the merge's pipeline hold their place.
+The merge grants a record only while the count is below 514. A record is
+taken off the count one cycle after it leaves, so that ``evt_ready`` drives
+no counter. The output register and the slots load through clock gates, and
+``evt_ready`` drives one enable and no data multiplexers.
 
 Clocks and resets
 -----------------
@@ -283,49 +356,8 @@ Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 The partition is a rectangle 1.5 times as tall as it is wide, routed on M1 to
-M6. Two figures set its size. The utilization target is 46%, counting every
-placed standard cell (taps, port buffers, scan flops, clock tree and repair
-buffers included) and the four SRAMs over the core. The SRAM arrangement
-needs a minimum core width. The table estimates the placed area from the
-planned cell count.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - Count
-     - Area (um2)
-   * - Standard cells at 0.115 um2 on average (planned count)
-     - 26,000
-     - 2,990
-   * - History SRAMs, 16.72 um by 42 um
-     - 4
-     - 2,809
-   * - Tap cells, about five in each of 514 rows
-     - 2,500
-     - 73
-   * - Port buffers (``BUFx2``), one on each port bit except the clock
-     - 529
-     - 39
-   * - SRAM hold buffers, about five on each of the 296 SRAM inputs
-     - 1,480
-     - 108
-   * - Total
-     -
-     - 6,019
-
-At 46% this area needs a core of 13,085 um2, or 93.4 um by 140.1 um at 1.5:1.
-The SRAM arrangement below needs a core at least 91.94 um wide. The core
-takes the smallest width that holds it, 91.962 um on the 0.054 um site grid,
-and a 1.08 um margin on each side gives an outline 94.122 um wide. The outline
-is 1.5 times as tall as that, rounded down to whole rail pairs, so the core is
-138.78 um and the outline 140.94 um tall. The planned area fills 47.2% of this
-core, close to the target.
-
-The count is an estimate, so the outline is checked again at the first
-placement with scan, and utilization is measured on the routed partition.
-Because the SRAM arrangement fixes the width, a smaller placed area can only
-be brought to 46% by narrowing the west band.
+M6. Its core is 91.962 um by 138.78 um inside a 94.122 um by 140.94 um
+outline.
 
 Lanes enter on the west edge, with local lanes 0 and 1 in the south half and
 lanes 2 and 3 in the north half. The west 40.5 um of the core, at full
@@ -355,6 +387,39 @@ register-slice registers sit in that band and in the east strip.
      - ``evt_valid``, ``evt_data``, ``rs_*``, ``scan_out``
    * - South-west corner
      - ``clk_core``
+
+The macro arrangement sets the core width. The west band and the SRAM pairs
+with their aisles need 40.5 + 51.44 = 91.94 um, which is 91.962 um on the
+0.054 um site grid, and a 1.08 um margin on each side gives the outline
+width. The outline is 1.5 times as tall as it is wide, rounded down to whole
+rail pairs, so the core is 138.78 um tall.
+
+The utilization target is 46%, counting every placed standard cell (taps,
+port buffers, scan flops, clock tree and repair buffers included) and the
+four SRAMs over the core. This target is not met. The first partition layout
+run gives the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Standard cells after routing
+     - 15,783 cells, 2,422 um2
+   * - History SRAMs, 16.72 um by 42 um
+     - 4, 2,809 um2
+   * - Core
+     - 91.962 um by 138.78 um
+   * - Utilization of the routed partition
+     - 41.5%, against a target of 46%
+
+The plan expected about 26,000 cells, which would have filled about 47% of
+this core. Synthesis gives half as many (section *Size* above), but the core
+can't shrink with them, because the macro arrangement sets its width and the
+1.5:1 aspect sets its height. Reaching 46% would need a west band narrower
+than the plan's 40 um, or more logic than the function needs, and neither is
+done. The floorplan check therefore fails on the utilization of the routed
+partition, and the *Design review* page keeps R9 open.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -617,6 +682,7 @@ Verification
 The self-checking testbench is written from the Interface page and checks the
 top against its own reference model. The lane-level bench of ``lta_quad``
 covers the search bound above at 8, 16 and 32 offsets under both lock rules.
-The handshake model is run with ``make model``, and each of its
-counterexamples is a case in the handshake run of the bench. The *Design
-review* page lists the findings on this plan and the run that covers each.
+The handshake model is run with ``make model``, and its page lists the
+sequences after a missed frame that the handshake run of the bench does not
+drive yet. The *Design review* page lists the findings on this plan and the
+run that covers each.

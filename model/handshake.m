@@ -204,11 +204,11 @@ var
   v : verdict_t;
   request_d : request_t;
   ack_d : boolean;
-  active_q : boolean;
-  active_d : boolean;
-  change : boolean;
+  active : boolean;
+  previous_active : boolean;
   rise : boolean;
-  acked_d : boolean;
+  new_request : boolean;
+  held : boolean;
 begin
   -- Fields accepted in this cycle
   request_d := checker[r].request;
@@ -220,30 +220,31 @@ begin
     ack_d := accepted[1 - r].updated;
   endif;
 
-  -- A control change is judged against acknowledges of earlier cycles, and
-  -- an acknowledge answers the request held before this cycle.
-  active_q := checker[r].request != HOLD;
-  active_d := request_d != HOLD;
-  change := request_d != checker[r].request;
+  -- Judge a control change against the acknowledges of earlier cycles
+  active := request_d != HOLD;
+  previous_active := checker[r].request != HOLD;
   rise := ack_d & !checker[r].ack;
-  v.early := active_q & !active_d & !checker[r].acked;
-  v.no_hold := active_q & active_d & change & checker[r].acked;
-  v.premature := active_q & active_d & change & !checker[r].acked;
-  if change then
-    acked_d := false;
-  else
-    acked_d := checker[r].acked | (rise & active_q);
-  endif;
+  new_request := active & request_d != checker[r].request;
+  held := active & request_d = checker[r].request;
+  v.early := previous_active & !active & !checker[r].acked;
+  v.no_hold := previous_active & new_request & checker[r].acked;
+  v.premature := previous_active & new_request & !checker[r].acked;
+  v.timeout := held & !rise & checker[r].timer = 1;
 
-  -- Timer loads on a new active value and counts down to its expiry cycle
-  v.timeout := !change & !acked_d & checker[r].timer = 1;
-  if change then
-    if active_d then
-      checker[r].timer := TIMEOUT;
-    else
+  -- An acknowledge in the cycle of a new request counts for it, and no timer
+  -- starts. The flag is left alone on a release, because only an active
+  -- request reads it.
+  if new_request then
+    checker[r].acked := rise;
+    if rise then
       checker[r].timer := 0;
+    else
+      checker[r].timer := TIMEOUT;
     endif;
-  elsif acked_d | checker[r].timer = 0 then
+  elsif held & rise then
+    checker[r].acked := true;
+    checker[r].timer := 0;
+  elsif !active | checker[r].timer = 0 then
     checker[r].timer := 0;
   else
     checker[r].timer := checker[r].timer - 1;
@@ -251,7 +252,6 @@ begin
 
   checker[r].request := request_d;
   checker[r].ack := ack_d;
-  checker[r].acked := acked_d;
   return v;
 end;
 
@@ -275,8 +275,9 @@ begin
           v.premature := !t.acked;
         endif;
       endif;
-      t.acked := false;
-      t.running := t.request != HOLD;
+      -- A new request takes the acknowledge of its own cycle
+      t.acked := t.request != HOLD & t.rise_event;
+      t.running := t.request != HOLD & !t.rise_event;
       t.age := 0;
     else
       if t.request != HOLD & t.rise_event then
