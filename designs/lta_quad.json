@@ -57,7 +57,8 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=both_resets",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_quad0"
