@@ -1,0 +1,65 @@
+# Flat load of lta_top with its partitions
+
+# Read the caller's cells and both netlists
+# Silence the kit's warning on timing groups of output pins
+suppress_msg 1212
+foreach lib $libs {
+    read_liberty $lib
+}
+read_verilog $quad_netlist
+read_verilog $top_netlist
+link_design lta_top
+
+# Read parasitics, each partition under its instance
+foreach instance {u_quad0 u_quad1 u_quad2 u_quad3} {
+    read_spef -path $instance $quad_spef
+}
+read_spef $top_spef
+
+# Constrain the built tree as at sign-off
+set ::clock_tree_built 1
+cd $root
+source $sdc
+foreach clock [all_clocks] {
+    if {![$clock is_virtual]} {
+        set_propagated_clock $clock
+    }
+}
+set_operating_conditions -analysis_type on_chip_variation
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+# Sort the drivers that lack parasitics
+# A net through a partition pin is timed from the top's parasitics alone, so its loads inside the
+# partition are missing from that network. Any other gap is a fault of the inputs.
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+set bare {}
+set split {}
+set crossing 0
+set section ""
+set driver ""
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (partially )?unannotated} $line -> partial]} {
+        set section [expr {$partial eq "" ? "whole" : "part"}]
+    } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+        if {$section eq "part"} {
+            incr crossing
+            continue
+        }
+        set pin [sta::find_pin $driver]
+        if {$pin eq "NULL"} {
+            lappend bare $driver
+        } elseif {[llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin]]] > 1} {
+            lappend bare $driver
+        }
+    } elseif {[regexp {^  (\S+)$} $line -> load]} {
+        set driver_level [expr {[regexp {^(u_quad\d+)/} $driver -> instance] ? $instance : "lta_top"}]
+        set load_level [expr {[regexp {^(u_quad\d+)/} $load -> instance] ? $instance : "lta_top"}]
+        if {$driver_level eq $load_level} {
+            lappend split "$driver>$load"
+        }
+    }
+}
+puts "ANNOTATION [llength $bare] [llength $split] $crossing [lrange $bare 0 2] [lrange $split 0 2]"

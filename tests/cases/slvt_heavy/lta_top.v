@@ -1,0 +1,10 @@
+// Top stand-in in RVT
+module lta_top (clk_core, d, q);
+  input clk_core;
+  input d;
+  output q;
+  wire clk_root;
+
+  BUFx4_ASAP7_75t_R u_root (.A(clk_core), .Y(clk_root));
+  DFFHQNx1_ASAP7_75t_R u_register (.CLK(clk_root), .D(d), .QN(q));
+endmodule
