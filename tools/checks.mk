@@ -1,0 +1,125 @@
+# Target checks that sign-off does not make
+
+BUILD ?= build
+PYTHON ?= python3 -B
+CHECK_SIMULATOR := poppy
+CHECKS := $(BUILD)/checks
+CHECK_SIM_TIMEOUT ?= 3600
+CHECK_SEED ?= 1
+
+# Floorplan and scan targets of a placed or routed level
+BLOCK ?= lta_quad
+STAGE ?= place
+FLOORPLAN_DEF ?= $(BUILD)/$(BLOCK)/$(if $(filter route,$(STAGE)),6_final,3_place).def
+FLOORPLAN_SETTINGS ?= flow/$(BLOCK)/setup.tcl
+QUAD_LEF ?= $(BUILD)/lta_quad/views/lta_quad.lef
+chain_file = $(BUILD)/$(1)/scan_chains.txt
+QUAD_CHAINS ?= $(call chain_file,lta_quad)
+TOP_CHAINS ?= $(call chain_file,lta_top)
+FLOORPLAN_CHAINS ?= $(call chain_file,$(BLOCK))
+
+# Final netlists and parasitics of both levels from the hand-off views; {role} is slow or fast
+QUAD_NETLIST ?= $(BUILD)/lta_quad/views/lta_quad.v
+TOP_NETLIST ?= $(BUILD)/lta_top/views/lta_top.v
+QUAD_SPEF ?= $(BUILD)/lta_quad/views/lta_quad_{role}.spef
+TOP_SPEF ?= $(BUILD)/lta_top/views/lta_top_{role}.spef
+TOP_SDC ?= constraints/lta_top.{mode}.sdc
+CORNERS ?= SS FF
+SLVT_QUAD ?= $(BUILD)/lta_quad/6_final.def
+SLVT_TOP ?= $(BUILD)/lta_top/6_final.def
+
+# Simulation inputs: the RTL with the bench's models, or netlists with the kit's cell models
+RESET_RTL ?= $(sort $(wildcard rtl/*.v)) tb/models/ICGx1_ASAP7_75t_R.v
+RESET_NETLISTS ?=
+SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram_256x128.v
+SCAN_NETLISTS ?= $(QUAD_NETLIST) $(TOP_NETLIST)
+CELL_MODELS := $(CHECKS)/models/cells.f
+
+.PHONY: check-floorplan check-slvt check-clock check-flat check-reset check-scan check-selftest
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --stage $(STAGE) --def $(FLOORPLAN_DEF) \
+	    --chains $(FLOORPLAN_CHAINS) --settings $(FLOORPLAN_SETTINGS) $(if $(filter lta_top,$(BLOCK)),--lef $(QUAD_LEF))
+
+check-slvt:
+	$(PYTHON) scripts/check_slvt.py --quad $(SLVT_QUAD) --top $(SLVT_TOP)
+
+check-clock:
+	$(PYTHON) scripts/check_clock.py --quad-netlist $(QUAD_NETLIST) --top-netlist $(TOP_NETLIST) \
+	    --quad-spef '$(QUAD_SPEF)' --top-spef '$(TOP_SPEF)' --sdc $(subst {mode},func,$(TOP_SDC)) \
+	    --corners $(CORNERS) --work $(CHECKS)/clock
+
+check-flat:
+	$(PYTHON) scripts/check_flat.py --quad-netlist $(QUAD_NETLIST) --top-netlist $(TOP_NETLIST) \
+	    --quad-spef '$(QUAD_SPEF)' --top-spef '$(TOP_SPEF)' --sdc '$(TOP_SDC)' \
+	    --corners $(CORNERS) --work $(CHECKS)/flat
+
+$(CELL_MODELS): scripts/cell_models.py
+	$(PYTHON) scripts/cell_models.py --out $(@D)
+
+# Judge a simulation by its exit and its closing line: $(call sim_verdict,CHECK,LOG,PREFIX)
+define sim_verdict
+	if [ $$status -eq 0 ] && grep -q "^$(3): PASS" $(2); then echo "$(1): PASS"; \
+	else echo "$(1): FAIL (simulator exit $$status, see $(2))"; exit 1; fi
+endef
+
+# Run a simulation and show the bench's progress: $(call simulate,LOG,PREFIX,ARGUMENTS)
+define simulate
+	set -o pipefail; timeout $(CHECK_SIM_TIMEOUT) $(CHECK_SIMULATOR) sim --timescale 1ps/1ps --seed $(CHECK_SEED) $(3) 2>&1 \
+	    | tee $(1) | grep --line-buffered "^$(2):\|ERROR\|rror:"; status=$${PIPESTATUS[0]}
+endef
+
+check-reset check-scan: SHELL := /bin/bash
+
+check-reset: $(if $(RESET_NETLISTS),$(CELL_MODELS))
+	mkdir -p $(CHECKS)/reset
+	@echo "check-reset: RTL of lta_top"
+	@$(call simulate,$(CHECKS)/reset/rtl.log,reset_check,$(RESET_RTL) $(SRAM_MODELS) tb/reset_check_tb.sv --top reset_check_tb); \
+	$(call sim_verdict,check-reset rtl,$(CHECKS)/reset/rtl.log,reset_check)
+ifneq ($(RESET_NETLISTS),)
+	@echo "check-reset: netlist $(RESET_NETLISTS)"
+	@$(call simulate,$(CHECKS)/reset/netlist.log,reset_check,-nospecify -f $(CELL_MODELS) $(SRAM_MODELS) $(RESET_NETLISTS) \
+	    tb/reset_check_tb.sv --top reset_check_tb); \
+	$(call sim_verdict,check-reset netlist,$(CHECKS)/reset/netlist.log,reset_check)
+endif
+
+check-scan: $(CELL_MODELS)
+	mkdir -p $(CHECKS)/scan
+	$(PYTHON) scripts/scan_lengths.py --quad $(QUAD_CHAINS) --top $(TOP_CHAINS) --out $(CHECKS)/scan/lengths.f
+	@$(call simulate,$(CHECKS)/scan/shift.log,scan_check,-nospecify -f $(CELL_MODELS) $(SRAM_MODELS) $(SCAN_NETLISTS) \
+	    tb/scan_check_tb.sv --top scan_check_tb -f $(CHECKS)/scan/lengths.f); \
+	$(call sim_verdict,check-scan,$(CHECKS)/scan/shift.log,scan_check)
+
+# Each check must fail on its bad input: $(call expect_failure,NAME,PATTERN,MAKE ARGUMENTS)
+define expect_failure
+	@mkdir -p $(CHECKS)/selftest
+	@echo "check-selftest: $(1) on tests/cases"
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(3) > $(CHECKS)/selftest/$(1).log 2>&1; then \
+	    echo "check-selftest: $(1) passed a bad input: FAIL"; exit 1; \
+	elif ! grep -q "$(2)" $(CHECKS)/selftest/$(1).log; then \
+	    echo "check-selftest: $(1) failed without '$(2)', see $(CHECKS)/selftest/$(1).log: FAIL"; exit 1; \
+	else \
+	    echo "check-selftest: $(1) failed as it must: $$(grep -m1 "$(2)" $(CHECKS)/selftest/$(1).log)"; \
+	fi
+endef
+
+CHECK_CASES := tests/cases
+
+check-selftest:
+	$(call expect_failure,floorplan,south pair.*FAIL,check-floorplan BLOCK=lta_quad STAGE=place \
+	    FLOORPLAN_DEF=$(CHECK_CASES)/floorplan_mirror/lta_quad.def FLOORPLAN_CHAINS=$(CHECK_CASES)/floorplan_mirror/scan_chains.txt \
+	    FLOORPLAN_SETTINGS=$(CHECK_CASES)/floorplan_mirror/setup.tcl)
+	$(call expect_failure,slvt,lta_quad .*SLVT.*FAIL,check-slvt \
+	    SLVT_QUAD=$(CHECK_CASES)/slvt_heavy/lta_quad.v SLVT_TOP=$(CHECK_CASES)/slvt_heavy/lta_top.v)
+	$(call expect_failure,clock,all .*skew.*FAIL,check-clock $(TINY_HIERARCHY) CHECKS=$(CHECKS)/selftest)
+	$(call expect_failure,flat,shift SS setup.*FAIL,check-flat $(TINY_HIERARCHY) CHECKS=$(CHECKS)/selftest)
+	$(call expect_failure,reset,reset_check: FAIL,check-reset RESET_RTL=$(CHECK_CASES)/reset_unknown/lta_top.v \
+	    CHECKS=$(CHECKS)/selftest)
+	$(call expect_failure,scan,chain 7.*FAIL,check-scan SCAN_NETLISTS=$(CHECK_CASES)/scan_long_chain/lta_top.v \
+	    QUAD_CHAINS=$(CHECK_CASES)/scan_long_chain/quad_chains.txt TOP_CHAINS=$(CHECK_CASES)/scan_long_chain/top_chains.txt \
+	    CHECKS=$(CHECKS)/selftest)
+	@echo "check-selftest: PASS, every check failed on its bad input"
+
+TINY_HIERARCHY = QUAD_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_quad.v TOP_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_top.v \
+    QUAD_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_quad.spef TOP_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_top.spef \
+    TOP_SDC='$(CHECK_CASES)/tiny_hierarchy/lta_top.{mode}.sdc'
