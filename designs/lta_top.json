@@ -4,6 +4,7 @@
     "rtl/lta_clock_gate.v",
     "rtl/lta_sram_256x64.v",
     "rtl/lta_marker_search.v",
+    "rtl/lta_lock_rule.v",
     "rtl/lta_lock.v",
     "rtl/lta_aligner.v",
     "rtl/lta_field_decoder.v",

@@ -16,12 +16,6 @@ module lta_lock #(
     output reg                          lock_changed
 );
 
-    // Lock rule thresholds
-    localparam MARKERS_TO_LOCK = 2;
-    localparam MISSES_TO_DROP = 3;
-
-    localparam [1:0] LAST_MARKER = MARKERS_TO_LOCK - 1;
-    localparam [1:0] LAST_MISS = MISSES_TO_DROP - 1;
     localparam INDEX_BITS = (OFFSETS_PER_CYCLE == 32) ? 5 : (OFFSETS_PER_CYCLE == 16) ? 4 : 3;
 
     reg       confirming;
@@ -44,6 +38,19 @@ module lta_lock #(
     wire offset_hit = match_vector[lock_offset[INDEX_BITS-1:0]];
     wire searching = ~locked & ~confirming;
     wire marker_slot = frame_position == 4'd15;
+
+    // Keep the threshold compares in a module of their own, so that a change of
+    // the lock rule touches only its few cells
+    wire last_marker;
+    wire last_miss;
+
+    (* keep_hierarchy *)
+    lta_lock_rule u_rule (
+        .marker_count (marker_count),
+        .miss_count   (miss_count),
+        .last_marker  (last_marker),
+        .last_miss    (last_miss)
+    );
 
     // Gate the state clock on valid words
     wire state_clk;
@@ -130,7 +137,7 @@ module lta_lock #(
             if (confirming) begin
                 if (!offset_hit) begin
                     next_confirming = 1'b0;
-                end else if (marker_count == LAST_MARKER) begin
+                end else if (last_marker) begin
                     next_locked = 1'b1;
                     next_confirming = 1'b0;
                     next_miss_count = 2'd0;
@@ -143,7 +150,7 @@ module lta_lock #(
                 if (offset_hit) begin
                     next_miss_count = 2'd0;
                     next_used = 1'b1;
-                end else if (miss_count == LAST_MISS) begin
+                end else if (last_miss) begin
                     next_locked = 1'b0;
                     next_used = 1'b0;
                     next_changed = 1'b1;
