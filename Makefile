@@ -1,0 +1,150 @@
+# Eucalyptus-LTA build
+
+THREADS ?= 4
+BUILD := build
+PARTITION := lta_quad
+TOP := lta_top
+LEVELS := $(PARTITION) $(TOP)
+STAGES := synth floorplan place cts route final views
+
+include tools/flow.mk
+-include tools/sim.mk
+-include model/model.mk
+
+# RTL of each level, as its design file lists it
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+RTL_lta_quad := $(call design_files,lta_quad)
+RTL_lta_top := $(call design_files,lta_top)
+
+# Target checks that sign-off does not make, and the late changes
+-include tools/checks.mk
+-include eco/eco.mk
+
+# Macros and resets of each level
+MACROS_lta_quad := fakeram_256x64
+MACROS_lta_top := fakeram_256x128
+RESETS_lta_quad := rst_core_n
+RESETS_lta_top := rst_core_n rst_reg_n
+macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
+macro_lefs = $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The top sees the partition as a black box until the partition's views exist
+QUAD_VIEWS := $(BUILD)/$(PARTITION)/views
+BLACKBOXES_lta_top = $(if $(wildcard $(QUAD_VIEWS)/$(PARTITION)_slow.lib),,$(PARTITION))
+MACRO_LIBS_lta_quad = $(call macro_libs,lta_quad)
+MACRO_LIBS_lta_top = $(call macro_libs,lta_top) $(wildcard $(QUAD_VIEWS)/$(PARTITION)_slow.lib)
+
+# The top's layout reads the partition's hand-off views
+QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
+$(QUAD_VIEW_FILES): $(QUAD_VIEWS)/views.done ;
+$(BUILD)/$(TOP)/floorplan.stamp: $(QUAD_VIEW_FILES)
+
+.PHONY: all $(STAGES) signoff ci-flow clean-layout FORCE
+.SECONDEXPANSION:
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: final
+
+# Stages of every level
+$(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+synth-%: $(BUILD)/%/1_synth.v ;
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+place-%: $(BUILD)/%/3_place.odb ;
+cts-%: $(BUILD)/%/4_cts.odb ;
+route-%: $(BUILD)/%/5_route.odb ;
+final-%: $(BUILD)/%/6_final.gds ;
+views-%: $(BUILD)/%/views/views.done ;
+
+# Content stamps: a stage is redone when the content of an input or a setting changes,
+# not its date. Each stamp holds the hashes, and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "settings: $(1)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Scripts read by each layout stage
+common_scripts = flow/common/setup.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
+floorplan_scripts = $(common_scripts) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl
+place_scripts = $(common_scripts) flow/$(1)/place.tcl flow/common/scan_stitch.tcl
+cts_scripts = $(common_scripts) flow/$(1)/cts.tcl flow/common/clock.tcl
+route_scripts = $(common_scripts) flow/$(1)/route.tcl tools/hooks/route.tcl
+final_scripts = $(common_scripts) flow/$(1)/finish.tcl flow/common/gds_merge.py
+picture = QT_QPA_PLATFORM=offscreen BLOCK=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+    openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/$(2)_picture.log 2>&1 \
+    || { tail -5 $(BUILD)/$(1)/$(2)_picture.log; exit 1; }
+
+# Synthesis
+$(BUILD)/%/synth.stamp: $$(RTL_$$*) designs/%.json constraints/%.func.sdc tools/synth.tcl tools/flow.mk $$(MACRO_LIBS_$$*) FORCE
+	$(call stamp,$(SYNTH_EFFORT) $(BLACKBOXES_$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
+	$(call synthesize,$*,$(RTL_$*),constraints/$*.func.sdc,$(MACRO_LIBS_$*),$(call macro_lefs,$*),$(BLACKBOXES_$*),$(RESETS_$*))
+
+# Floorplan, pins, taps, power grid and scan flops
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v $$(call floorplan_scripts,$$*) FORCE
+	$(call stamp)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
+	$(call layout,$*,flow/$*/floorplan.tcl,2_floorplan)
+
+# Placement with scan stitched, and timing repair
+$(BUILD)/%/place.stamp: $(BUILD)/%/2_floorplan.odb $$(call place_scripts,$$*) FORCE
+	$(call stamp)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/place.stamp
+	$(call layout,$*,flow/$*/place.tcl,3_place)
+	$(call picture,$*,3_place)
+
+# Clock tree
+$(BUILD)/%/cts.stamp: $(BUILD)/%/3_place.odb $$(call cts_scripts,$$*) FORCE
+	$(call stamp)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/cts.stamp
+	$(call layout,$*,flow/$*/cts.tcl,4_cts)
+
+# Routing
+$(BUILD)/%/route.stamp: $(BUILD)/%/4_cts.odb $$(call route_scripts,$$*) FORCE
+	$(call stamp)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/route.stamp
+	$(call layout,$*,flow/$*/route.tcl,5_route)
+	$(call picture,$*,5_route)
+
+# Fill, final database and GDS
+$(BUILD)/%/final.stamp: $(BUILD)/%/5_route.odb $$(call final_scripts,$$*) FORCE
+	$(call stamp)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/final.stamp
+	$(call layout,$*,flow/$*/finish.tcl,6_final)
+	BLOCK=$* BUILD_DIR=$(BUILD)/$* PLATFORM_DIR=$(PLATFORM_DIR) \
+	    klayout -zz -r flow/common/gds_merge.py > $(BUILD)/$*/6_gds.log 2>&1 || { tail -10 $(BUILD)/$*/6_gds.log; exit 1; }
+	$(call picture,$*,6_final)
+
+# Hand-off views: LEF, Liberty of each corner, netlist, SPEF and SDC
+$(BUILD)/%/views.stamp: $(BUILD)/%/6_final.gds $$(call common_scripts,$$*) flow/common/views.tcl constraints/%.shift.sdc FORCE
+	$(call stamp)
+
+$(BUILD)/%/views/views.done: $(BUILD)/%/views.stamp
+	mkdir -p $(@D)
+	grep -v "^set_driving_cell" constraints/$*.func.sdc > $(@D)/$*.func.sdc
+	cp constraints/$*.shift.sdc $(@D)/$*.shift.sdc
+	$(call layout,$*,flow/common/views.tcl,views_slow,CORNER=slow)
+	$(call layout,$*,flow/common/views.tcl,views_typical,CORNER=typical)
+	$(call layout,$*,flow/common/views.tcl,views_fast,CORNER=fast)
+	touch $@
+
+# CI: the partition through placement, its checks, and an equivalence proof
+ci-flow: $(BUILD)/$(PARTITION)/3_place.odb
+	$(call layout,$(PARTITION),flow/common/check_place.tcl,check_place)
+	$(call prove,$(PARTITION),$(BUILD)/$(PARTITION)/3_place.v,$(RTL_$(PARTITION)),$(call macro_libs,$(PARTITION)))
+
+# Sign-off of every level, and of each late change where its rules are present
+ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2,signoff-$(TOP)_eco$(n)))
+signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF)
+signoff-%: $(BUILD)/%/views/views.done
+	signoff run signoff/$*.toml
+
+clean-layout:
+	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

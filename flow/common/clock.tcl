@@ -1,0 +1,65 @@
+# SRAM clock pins around the tree
+
+# Take the SRAM clock pins off the clock net before the tree is built, since the tree
+# builder gives macros a tree of their own, clocked apart from the flops
+proc detach_sram_clocks {clock_port} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm $clock_port] getNet]
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![string match fakeram_* [[$inst getMaster] getName]]} continue
+        set term [$inst findITerm clk]
+        if {[$term getNet] eq $net} {
+            $term disconnect
+            lappend pins $term
+        }
+    }
+    return $pins
+}
+
+# Follow a net up through tree buffers to the root, failing at a clock gate
+proc ungated {net root} {
+    while {$net ne $root} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 1
+}
+
+# Hang each SRAM on the net of the nearest tree buffer of ungated flops, so that it sees
+# their arrival. A net higher up clocks it early, which eases hold at its inputs but
+# breaks the partition's skew limit, since the skew counts the SRAMs too.
+proc attach_sram_clocks {clock_port pins} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $clock_port] getNet]
+
+    # Find the tree buffers that drive ungated flops
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm CLK] getNet]
+        if {![dict exists $leaves $net] && $net ne $root && [ungated $net $root]} {
+            dict set leaves $net [[$net getFirstOutput] getInst]
+        }
+    }
+
+    foreach term $pins {
+        lassign [$term getAvgXY] found x y
+        set best ""
+        set best_distance 1e12
+        dict for {net buffer} $leaves {
+            lassign [$buffer getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best $buffer
+                set best_distance $distance
+            }
+        }
+        $term connect [[$best findITerm Y] getNet]
+        puts [format "report: %s clocked from the tree buffer %s, %.1f um away" [[$term getInst] getName] [$best getName] \
+            [ord::dbu_to_microns $best_distance]]
+    }
+}

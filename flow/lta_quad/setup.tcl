@@ -1,0 +1,35 @@
+# lta_quad settings
+
+set block lta_quad
+set macro_masters {fakeram_256x64}
+
+# Outline: 1.5 times as tall as wide, rows on a whole number of rail pairs
+set die_width 94.122
+set core_margin 1.08
+set site_width 0.054
+set rail_pitch 0.54
+
+# History SRAM plan: nothing within 40.5 um of the west core edge, 9 um free before each pin edge
+set macro_keepout 40.5
+set macro_aisle 9.0
+set macro_halo 1.08
+
+# Placement density and repair margins
+set place_density 0.55
+set setup_margin 10
+set hold_margin 15
+set routed_hold_margin 8
+
+# Clock skew within the partition
+set clock_skew 40
+
+# Routing layers
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Scan: four chains on the core clock, on scan ports 0 to 3
+set scan_chains {clk_core 4}
+set scan_first_port 0
+set scan_skip {}
+
+source flow/common/setup.tcl

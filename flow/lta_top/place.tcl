@@ -1,0 +1,39 @@
+# lta_top placement
+
+source flow/lta_top/setup.tcl
+read_db $build/2_floorplan.odb
+read_constraints func
+
+# Place once for the scan order, then stitch the chains
+global_placement -density $place_density
+source flow/common/scan_stitch.tcl
+
+# Place again for timing and room for routes, with the chains: the spine's middle,
+# where both columns' channels meet it, is the most crowded place of the top
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+puts "report: global placement, setup WNS [format %.1f [sta::worst_slack -max]] ps"
+
+# Buffer the ports and repair slew, capacitance and fanout
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+repair_design
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+detailed_placement
+
+# Repair setup on the placed design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $build/3_place_setup.rpt
+report_tns
+report_wns
+puts [format "report: placed, setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+save_stage 3_place
+write_verilog $build/3_place.v

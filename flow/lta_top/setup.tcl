@@ -1,0 +1,36 @@
+# lta_top settings
+
+set block lta_top
+set macro_masters {fakeram_256x128 lta_quad}
+
+# Outline: two columns of partitions beside a central spine, channels round them
+set channel 11.88
+set spine 50.0
+set core_margin 1.08
+set site_width 0.054
+set rail_pitch 0.54
+
+# Capture SRAMs: upright against the west side of the spine, pins toward its logic
+set macro_halo 1.08
+
+# Placement density and repair margins
+set place_density 0.5
+set setup_margin 10
+set routed_hold_margin 3
+
+# Clock skew across the hierarchy, and the slew at the slow corner that keeps clock pins
+# under 60 ps at the typical one
+set clock_skew 70
+set clock_slew 35
+
+# Routing layers: M7 runs over the partitions, M8 and M9 carry power
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Scan: three chains on the core clock and one on the register-port clock, on scan
+# ports 16 to 19; synchronizers' first stages stay out of the chains
+set scan_chains {clk_core 3 clk_reg 1}
+set scan_first_port 16
+set scan_skip {*.meta$*}
+
+source flow/common/setup.tcl
