@@ -63,3 +63,50 @@ proc attach_sram_clocks {clock_port pins} {
             [ord::dbu_to_microns $best_distance]]
     }
 }
+
+# Find the flops that a clock net reaches through tree buffers and inverters
+proc clocked_flops {net} {
+    set flops {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] || [string match DFF* $master]} {
+                lappend flops "[$inst getName]/CLK"
+            } elseif {[string match BUF* $master] || [string match INV* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $flops
+}
+
+# Hang each clock gate whose flops arrive later than the clock's mean by more than the limit on
+# the net one buffer higher up. The tree builder balances gated branches coarsely, and a
+# late branch of port registers breaks the port skew limit.
+proc advance_late_gates {clock limit} {
+    set block [ord::get_db_block]
+    set latencies [lmap pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set flops [clocked_flops [[$inst findITerm GCLK] getNet]]
+        if {![llength $flops]} continue
+        set late [lmap pin $flops { get_property [get_pins $pin] arrival_max_rise }]
+        set average [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]
+        set clock_term [$inst findITerm CLK]
+        set driver [[$clock_term getNet] getFirstOutput]
+        if {$average - $mean <= $limit || $driver eq "NULL"} continue
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $clock_term disconnect
+        $clock_term connect $upper
+        incr moved
+        puts [format "report: clock gate %s hung one buffer higher, its flops were %.1f ps late" [$inst getName] [expr {$average - $mean}]]
+    }
+    return $moved
+}

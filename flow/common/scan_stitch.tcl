@@ -113,7 +113,7 @@ foreach {clock count} $scan_chains {
 }
 close $chain_file
 
-# Buffer the scan enable: a leaf buffer for each run of 24 loads in chain order, a
+# Buffer the scan enable: a leaf buffer for each run of 16 loads along the strips, a
 # buffer above each 12 leaves, and the port drives those
 proc pin_name {term} {
     return "[[$term getInst] getName]/[[$term getMTerm] getName]"
@@ -148,6 +148,6 @@ foreach term [$enable_net getITerms] {
     lappend ranked [list $strip [expr {$strip % 2 ? -$x : $x}] $term]
 }
 set loads [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $ranked]] { lindex $item 2 }]
-set leaves [buffer_loads $loads 24 BUFx4_ASAP7_75t_R scan_enable_leaf]
+set leaves [buffer_loads $loads 16 BUFx4_ASAP7_75t_R scan_enable_leaf]
 set branches [buffer_loads $leaves 12 BUFx8_ASAP7_75t_R scan_enable_branch]
 puts "scan: scan_en drives [llength $branches] branch buffers over [llength $leaves] leaf buffers and [llength $loads] loads"

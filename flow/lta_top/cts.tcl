@@ -11,10 +11,14 @@ set ram_clocks [detach_sram_clocks clk_core]
 
 # Build the trees of both clocks, with the clock wires priced as on M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-    -sink_clustering_size 16 -sink_clustering_max_diameter 15 -max_skew $clock_skew -max_slew $clock_slew
+    -sink_clustering_size 16 -sink_clustering_max_diameter 12 -max_skew $clock_skew -max_slew $clock_slew
 
-# Hang the SRAMs on the tree
+# Hang the SRAMs on the tree, and bring late gated branches forward
 attach_sram_clocks clk_core $ram_clocks
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+advance_late_gates clk_core $gate_lateness
 
 # Read the constraints again behind the tree, so that port budgets count from the
 # mean clock arrival

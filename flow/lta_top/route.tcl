@@ -30,12 +30,13 @@ detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
 # Repair again on extracted wires, where the clock tree's real skew shows
 source tools/hooks/route.tcl
 
-# Repair slew and hold at both corners on extracted wires, and route what changed
+# Repair slew and hold at both corners on extracted wires, and route what changed. Slew
+# keeps a fifth in hand, since rerouted nets come out longer than their estimate.
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts [format "report: routed, setup WNS %.1f ps, hold WNS %.1f ps at slow and %.1f ps at fast" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental

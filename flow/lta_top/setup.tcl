@@ -21,7 +21,11 @@ set routed_hold_margin 3
 # Clock skew across the hierarchy, and the slew at the slow corner that keeps clock pins
 # under 60 ps at the typical one
 set clock_skew 70
-set clock_slew 35
+set clock_slew 25
+
+# Gated branches later than the mean by more than this are hung one buffer higher, to
+# keep port registers within 5% of the period of the mean
+set gate_lateness 25
 
 # Routing layers: M7 runs over the partitions, M8 and M9 carry power
 set signal_layers M2-M7
