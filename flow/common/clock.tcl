@@ -59,6 +59,10 @@ proc attach_sram_clocks {clock_port pins} {
             }
         }
         $term connect [[$best findITerm Y] getNet]
+
+        # Drive the SRAM's clock pin from a strong buffer, because its load slows the
+        # edge at the flops that share the leaf
+        $best swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
         puts [format "report: %s clocked from the tree buffer %s, %.1f um away" [[$term getInst] getName] [$best getName] \
             [ord::dbu_to_microns $best_distance]]
     }
