@@ -6,8 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across the
 boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives a failing case that was shown on the plan, its
 severity, the fix now in the plan, and the test or run that covers it. Bench
-runs are named by their plusarg. Runs marked *planned* have not been made
-yet, and a row marked *open* has a run whose result misses its target.
+runs are named by their plusarg, and layout runs by their record in ``runs/``.
+A row marked *open* has a run whose result misses its target.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ yet, and a row marked *open* has a run whose result misses its target.
        frame period without a match. Lock then takes at most three frames
        longer at 8 than at 32.
      - ``lane_search`` at 8, 16 and 32 offsets with the marker in the last
-       group, under both lock rules (planned)
+       group, at 2 markers in the base and 3 in the lock-rule revision (passes)
    * - R2
      - Software reads the low word of the oldest history entry, a tap step
        ends and overwrites that entry, and the high-word read returns half of
@@ -36,7 +36,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - serious
      - The low-word read loads all 64 bits into a holding register that
        serves the high-word read.
-     - ``test=history``, a step ending between the two reads (planned)
+     - ``test=history``, a step ending between the two reads (passes)
    * - R3
      - Partner B steps partner A's taps while A holds its own request. Lane 0
        (A's transmitter) writes no record and mixes four tap settings in one
@@ -44,7 +44,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - serious
      - A lane's tap step ends when its own status field reports a coefficient
        update.
-     - ``test=handshake`` (planned)
+     - ``test=handshake`` (passes)
    * - R4
      - The core raises the register acknowledge, ``clk_reg`` samples it, and
        ``rst_core_n`` falls 1 ns later. The read-data register clears, and
@@ -53,7 +53,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - The crossing's acknowledge flag and read-data register are reset only
        by the register-port reset, synchronized into ``clk_core``.
      - ``test=core_reset``, the core reset at each cycle offset of a read and
-       a write (planned)
+       a write (passes)
    * - R5
      - During a core reset with ``lane_valid`` low and no register write, a
        flop behind a closed clock gate gets no edge and keeps its shifted or
@@ -61,7 +61,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - serious
      - Reset forces every clock-gate enable on.
      - ``test=both_resets`` from a random start state, and the four-state
-       reset simulation after a scan shift with ``lane_valid`` low (planned)
+       reset simulation after a scan shift with ``lane_valid`` low (passes)
    * - R6
      - After 300 tap steps and a core reset, five new records go to entries 0
        to 4, and entries 5 to 255 still hold old records with larger
@@ -69,7 +69,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - serious
      - A per-lane record count, cleared by reset and saturating at 256, is
        read beside the write pointer.
-     - ``test=history``, a reset after more than 256 steps (planned)
+     - ``test=history``, a reset after more than 256 steps (passes)
    * - R7
      - Two 16.72 um SRAMs with a 9 um aisle before each need 51.44 um,
        against a 46 um east half, and the eastern SRAM's pins would face its
@@ -78,15 +78,14 @@ yet, and a row marked *open* has a run whose result misses its target.
      - Back-to-back pairs from x = 40.5 um to the east edge, the western SRAM
        in R0 facing the lane logic, the eastern one mirrored and facing an
        east strip.
-     - Partition floorplan and placement run, and CI's floorplan check
-       (planned)
+     - Partition runs Q1 to Q3 and CI's floorplan check (passes)
    * - R8
      - A 256x128 SRAM is 84 um long with all its pins on that edge, so in a
        45 um spine it can only face a partition or lie across the spine.
      - serious
      - Each capture SRAM stands upright against one side of the spine with
        its pins toward the spine's logic column.
-     - Top floorplan and global route (planned)
+     - Top runs T1 and T2, and the floorplan check of the top (passes)
    * - R9
      - 26,000 cells and four SRAMs fill 45.7% of a 92 um by 138 um core
        before taps (73 um2), port buffers (39 um2) and SRAM hold buffers
@@ -109,20 +108,20 @@ yet, and a row marked *open* has a run whose result misses its target.
        slots in every cycle without a write, which makes up the lost slot
        (see E).
      - ``test=stream``, ``evt_ready`` gaps of odd and even length with the
-       drain rate measured (planned)
+       drain rate measured (passes)
    * - R11
      - A lane's queue is full, events e3 and e4 are dropped, and e5 enters
        without the overflow flag, so the second drop is never reported.
      - minor
      - A sticky per-lane overflow bit, cleared when an event that carries it
        enters the queue.
-     - ``test=stream``, several drops in a row (planned)
+     - ``test=stream``, several drops in a row (passes)
    * - R12
      - Each west-column channel carries about 210 signals, not 175, once the
        timestamp and scan signals are counted.
      - minor
      - The channel counts are corrected in the plan.
-     - Top floorplan and global route, congestion report (planned)
+     - Top runs T1 and T2: the crowded middle channel was relieved by spreading the east ports over three channels, and the top routes with no violation
    * - A
      - A lane locks, steps through three tap settings and then drops lock.
        Records exist for the first two steps only, so the errors counted at
@@ -130,7 +129,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - serious
      - The open step is closed when lock drops, and its record has bit 32
        set.
-     - ``test=history``, the final step written when lock drops (planned)
+     - ``test=history``, the final step written when lock drops (passes)
    * - B
      - ``rst_core_n`` falls shortly before a ``clk_core`` edge. The
        synchronizer's output falls at once through its asynchronous clear and
@@ -140,7 +139,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - Two more flops without clear follow each synchronizer and drive every
        synchronous reset and gate enable, so reset is seen on a clock edge.
      - ``test=both_resets`` at the minimum reset lengths, and
-       ``test=core_reset`` (planned)
+       ``test=core_reset`` (passes)
    * - C
      - The lane inputs have a 400 ps budget, but the top's clock arrives
        595 ps after the clock pin. Nothing says where the neighbour's clock
@@ -150,7 +149,7 @@ yet, and a row marked *open* has a run whose result misses its target.
        at every corner. The SDC counts the budgets from the mean clock arrival
        at the port registers, and the *Integration notes* page states
        the requirement.
-     - Timing sign-off of ``lta_top`` at the slow and fast corners (planned)
+     - Timing sign-off of ``lta_top`` at the slow and fast corners (run T2 and later)
    * - D
      - Near the end of training a lane's marker is corrupted while the lane
        stays locked. The frame's field word is decoded anyway, and the noise
@@ -158,7 +157,7 @@ yet, and a row marked *open* has a run whose result misses its target.
      - serious
      - A frame's fields and pattern are used only when its own marker matched
        at the lock offset.
-     - ``test=lock``, frames with missed markers (planned)
+     - ``test=lock``, frames with missed markers (passes)
    * - E
      - At a sustained drain of one record per cycle while records arrive, a
        two-record output buffer needs each bank's next record in exactly the

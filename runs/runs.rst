@@ -1,0 +1,73 @@
+Runs
+====
+
+One row per layout or sign-off run that decided something. Slack is at the slow
+corner (SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty) unless a column says
+otherwise, and hold is the worse of SS and FF. Figures from the flow's own reports are
+marked *flow*, figures from the sign-off command *sign-off*. Area is the placed
+standard-cell area without fill, taps and SRAMs. Records of the runs are in this
+folder, one page per decision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - both
+     - synthesis
+     - met (estimate)
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 4,492 and 6,005 with SRAMs
+     - :doc:`s1_sizing`
+   * - Q1
+     - ``lta_quad``
+     - GDS
+     - +95.9 *flow*
+     - 0
+     - -13.0 at FF *flow*
+     - 0
+     - 0
+     - 2,410
+     - :doc:`q1_first_partition`
+   * - Q2
+     - ``lta_quad``
+     - GDS, views
+     - +29.8 *flow*, +53.8 *sign-off*
+     - 0
+     - +15.0 at FF *sign-off*
+     - 0
+     - 0
+     - 2,379
+     - :doc:`q2_partition_closure`
+   * - T1
+     - ``lta_top``
+     - GDS
+     - -18.3 *flow*
+     - -50.8
+     - +14.2 at FF *flow*
+     - 0
+     - 0
+     - about 62,000 incl. partitions
+     - :doc:`t1_first_top`
+   * - T2
+     - ``lta_top``
+     - GDS, views
+     - +11 to +22 *sign-off*
+     - 0
+     - +4 *sign-off*
+     - 0
+     - 0
+     - about 62,000 incl. partitions
+     - :doc:`t2_top_clock`
