@@ -140,6 +140,21 @@ ci-flow: $(BUILD)/$(PARTITION)/3_place.odb
 	$(call layout,$(PARTITION),flow/common/check_place.tcl,check_place)
 	$(call prove,$(PARTITION),$(BUILD)/$(PARTITION)/3_place.v,$(RTL_$(PARTITION)),$(call macro_libs,$(PARTITION)))
 
+# Continuous integration: the benches with coverage and mutants, the partition through
+# placement with its proof, early sign-off of both levels, and the floorplan and scan targets
+CI_OUT := $(BUILD)/ci
+.PHONY: ci
+ci:
+	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(PARTITION)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(TOP)
+	$(MAKE) --no-print-directory ci-flow
+	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def -j $(THREADS) --out $(CI_OUT)/$(PARTITION).early
+	$(MAKE) --no-print-directory synth-$(TOP)
+	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(THREADS) --out $(CI_OUT)/$(TOP).early
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=place
+	$(MAKE) --no-print-directory check-reset check-selftest
+	@echo "ci: every step passed"
+
 # Sign-off of every level, and of each late change where its rules are present
 ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2,signoff-$(TOP)_eco$(n)))
 signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF)

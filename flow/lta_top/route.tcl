@@ -36,7 +36,71 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts [format "report: routed, setup WNS %.1f ps, hold WNS %.1f ps at slow and %.1f ps at fast" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 global_route -start_incremental
+
+# Find the registers on port paths, leaving out the clocks, resets and scan enable
+set block_db [ord::get_db_block]
+set data_inputs {}
+foreach port [all_inputs] {
+    if {![regexp {^(clk_|rst_|scan_en$)} [get_full_name $port]]} {
+        lappend data_inputs $port
+    }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set term [sta::sta_to_db_pin $pin]
+    if {$term eq "NULL" || $term eq ""} continue
+    set inst [$term getInst]
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+        dict set port_registers [$inst getName] $inst
+    }
+}
+puts "report: [dict size $port_registers] port registers"
+
+# Hang each late port register of the core clock one buffer higher, or its clock gate where it
+# has one. This is done on extracted wires, because the estimate before routing puts the late
+# branches near the mean. The touched clock nets lose their wires and are routed again.
+set latencies [lmap pin [all_registers -clock [get_clocks clk_core] -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set late_registers {}
+dict for {name inst} $port_registers {
+    set lateness [expr {[get_property [get_pins $name/CLK] arrival_max_rise] - $mean}]
+    if {$lateness > $port_lateness} {
+        lappend late_registers [list $inst $lateness]
+    }
+}
+set moved_gates {}
+foreach item $late_registers {
+    lassign $item inst lateness
+    set clock_term [$inst findITerm CLK]
+    set driver [[$clock_term getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_inst [$driver getInst]
+    if {[string match ICG* [[$driver_inst getMaster] getName]]} {
+        if {[lsearch -exact $moved_gates [$driver_inst getName]] >= 0} continue
+        lappend moved_gates [$driver_inst getName]
+        set clock_term [$driver_inst findITerm CLK]
+        set driver [[$clock_term getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+    }
+    if {![string match BUF* [[$driver_inst getMaster] getName]]} continue
+    set upper [[$driver_inst findITerm A] getNet]
+    foreach net [list [$clock_term getNet] $upper] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    $clock_term disconnect
+    $clock_term connect $upper
+    puts [format "report: %s hung one buffer higher, its port register was %.1f ps late" [[$clock_term getInst] getName] $lateness]
+}
+
+# Repair slew with the scan enable's case value lifted. The case value makes the scan enable
+# tree constant, so the repair would pass over it and earlier sizing shrinks its buffers, while
+# every net must meet the slew limit in both modes.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement
 global_route -end_incremental
@@ -44,5 +108,14 @@ detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts [format "report: hold repaired, setup WNS %.1f ps, hold WNS %.1f ps at slow and %.1f ps at fast" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
+
+# Report the worst slew on the scan enable tree, which timing passes over
+unset_case_analysis [get_ports scan_en]
+set scan_slew 0.0
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -hierarchical */SE]]] {
+    set scan_slew [expr {max($scan_slew, [get_property $pin slew_max])}]
+}
+set_case_analysis 0 [get_ports scan_en]
+puts [format "report: scan enable tree, worst slew %.1f ps" $scan_slew]
 check_placement
 save_stage 5_route

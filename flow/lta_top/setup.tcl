@@ -16,7 +16,7 @@ set macro_halo 1.08
 # Placement density and repair margins
 set place_density 0.5
 set setup_margin 10
-set routed_hold_margin 3
+set routed_hold_margin 8
 
 # Clock skew across the hierarchy, and the slew at the slow corner that keeps clock pins
 # under 60 ps at the typical one
@@ -26,6 +26,10 @@ set clock_slew 25
 # Gated branches later than the mean by more than this are hung one buffer higher, to
 # keep port registers within 5% of the period of the mean
 set gate_lateness 25
+
+# Port registers later than the mean on extracted wires by more than this are hung one buffer
+# higher, or their clock gate is, to keep them well within 5% of the period of the mean
+set port_lateness 20
 
 # Routing layers: M7 runs over the partitions, M8 and M9 carry power
 set signal_layers M2-M7
