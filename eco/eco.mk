@@ -1,0 +1,108 @@
+# Late changes on the routed partition, each applied to the base on its own
+
+include tools/eco.mk
+
+ECO_BASE := $(BUILD)/$(PARTITION)
+ECO_PATCH_1 := eco/eco1_lock_rule.patch
+ECO_PATCH_2 := eco/eco2_premature.patch
+ECO_LANE_PLUSARGS_1 := +lock_markers=3 +drop_misses=4
+ECO_LANE_PLUSARGS_2 := $(LANE_PLUSARGS)
+ECO_SIM_RUNS_1 := $(SIM_RUNS)
+ECO_SIM_RUNS_2 := $(SIM_RUNS) premature
+ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/models/*.v doc/*.rst)
+
+.PHONY: eco $(foreach n,1 2,eco$(n) eco-src-$(n) eco-sim-$(n) eco-prove-$(n) eco-top-$(n) eco-check-scan-$(n) \
+    signoff-$(PARTITION)_eco$(n) signoff-$(TOP)_eco$(n))
+
+eco: eco1 eco2
+
+# Rules of one revision: $(call eco_revision,N)
+define eco_revision
+ECO_SRC_$(1) := $(BUILD)/eco$(1)/src
+ECO_SYNTH_$(1) := $(BUILD)/eco$(1)/$(PARTITION)
+ECO_DIR_$(1) := $(BUILD)/$(PARTITION)_eco$(1)
+ECO_TOP_DIR_$(1) := $(BUILD)/$(TOP)_eco$(1)
+ECO_RTL_$(1) = $$(call design_files,$(PARTITION)_eco$(1))
+
+eco$(1): eco-sim-$(1) $$(ECO_DIR_$(1))/6_final.gds eco-prove-$(1) $$(ECO_DIR_$(1))/views/views.done eco-top-$(1)
+
+# Copy the sources and apply the revision's patch
+eco-src-$(1): $$(ECO_SRC_$(1))/patched.stamp
+$$(ECO_SRC_$(1))/patched.stamp: $$(ECO_PATCH_$(1)) $$(ECO_SOURCES)
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp -r rtl tb doc $$(@D)/
+	patch -p1 -s -d $$(@D) < $$(ECO_PATCH_$(1))
+	touch $$@
+	@echo "eco: sources of revision $(1) patched in $$(@D)"
+
+# Run every bench of the revised sources
+eco-sim-$(1): $$(ECO_SRC_$(1))/patched.stamp
+	$$(MAKE) --no-print-directory -C $$(ECO_SRC_$(1)) -f $$(CURDIR)/tools/sim.mk sim \
+	    BUILD=$$(CURDIR)/$(BUILD)/eco$(1) THREADS=$$(THREADS) \
+	    SIM_RUNS="$$(ECO_SIM_RUNS_$(1))" LANE_PLUSARGS="$$(ECO_LANE_PLUSARGS_$(1))"
+
+# Synthesize the revised partition with the base's settings, for sign-off and the proof
+$$(ECO_SYNTH_$(1))/1_synth.v: $$(ECO_SRC_$(1))/patched.stamp designs/$(PARTITION)_eco$(1).json \
+    constraints/$(PARTITION).func.sdc tools/synth.tcl tools/eco.mk
+	$$(call eco_synthesize,$(PARTITION),$$(@D),$$(ECO_RTL_$(1)),constraints/$(PARTITION).func.sdc,$$(MACRO_LIBS_$(PARTITION)),$$(call macro_lefs,$(PARTITION)),$$(RESETS_$(PARTITION)))
+
+# Change the routed base, fill it and write the database, DEF and netlist
+$$(ECO_DIR_$(1))/6_final.odb: $$(ECO_BASE)/6_final.gds $$(ECO_NETLIST_$(1)) $$(ECO_SYNTH_$(1))/1_synth.v \
+    flow/$(PARTITION)/eco$(1).tcl flow/common/eco_splice.tcl flow/common/setup.tcl flow/$(PARTITION)/setup.tcl \
+    constraints/$(PARTITION).func.sdc
+	$$(call eco_layout,$(PARTITION),$$(@D),flow/$(PARTITION)/eco$(1).tcl,eco$(1),\
+	    ECO_BASE=$$(ECO_BASE) ECO_NETLIST=$$(ECO_NETLIST_$(1)))
+
+$$(ECO_DIR_$(1))/6_final.gds: $$(ECO_DIR_$(1))/6_final.odb flow/common/gds_merge.py
+	BLOCK=$(PARTITION) BUILD_DIR=$$(@D) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	    klayout -zz -r flow/common/gds_merge.py > $$(@D)/6_gds.log 2>&1 || { tail -10 $$(@D)/6_gds.log; exit 1; }
+	$$(call picture,$(PARTITION)_eco$(1),6_final)
+
+# Prove the changed layout equal to the revised RTL
+eco-prove-$(1): $$(ECO_DIR_$(1))/6_final.odb $$(ECO_SYNTH_$(1))/1_synth.v
+	$$(call eco_prove,$(PARTITION),eco$(1)/$(PARTITION),$$(ECO_DIR_$(1))/6_final.v,$$(ECO_RTL_$(1)),$$(call macro_libs,$(PARTITION)))
+
+# Shift every chain of the revision through the top's netlist
+eco-check-scan-$(1): $$(ECO_DIR_$(1))/views/views.done
+	$$(MAKE) --no-print-directory -f tools/checks.mk check-scan QUAD_NETLIST=$$(ECO_DIR_$(1))/views/$(PARTITION).v \
+	    QUAD_CHAINS=$$(ECO_DIR_$(1))/scan_chains.txt CHECKS=$(BUILD)/eco$(1)/checks
+
+# Hand-off views of the revised partition, as the base's
+$$(ECO_DIR_$(1))/views/views.done: $$(ECO_DIR_$(1))/6_final.gds flow/common/views.tcl constraints/$(PARTITION).shift.sdc
+	mkdir -p $$(@D)
+	grep -v "^set_driving_cell" constraints/$(PARTITION).func.sdc > $$(@D)/$(PARTITION).func.sdc
+	cp constraints/$(PARTITION).shift.sdc $$(@D)/$(PARTITION).shift.sdc
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views.tcl,views_slow,CORNER=slow)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views.tcl,views_typical,CORNER=typical)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views.tcl,views_fast,CORNER=fast)
+	touch $$@
+
+# Keep the top's layout, and merge its GDS again with the revised partition's. The merge
+# finds the partition beside the top's folder, so both are linked into one.
+eco-top-$(1): $$(ECO_TOP_DIR_$(1))/6_final.gds
+$$(ECO_TOP_DIR_$(1))/6_final.gds: $(BUILD)/$(TOP)/6_final.gds $$(ECO_DIR_$(1))/6_final.gds $$(ECO_DIR_$(1))/views/views.done
+	rm -rf $$(@D)/merge && mkdir -p $$(@D)/merge/$(TOP) $$(@D)/merge/$(PARTITION)/views
+	ln -s $$(abspath $(BUILD)/$(TOP)/6_final.def) $$(@D)/merge/$(TOP)/6_final.def
+	ln -s $$(abspath $$(ECO_DIR_$(1))/6_final.gds) $$(@D)/merge/$(PARTITION)/6_final.gds
+	ln -s $$(abspath $$(ECO_DIR_$(1))/views/$(PARTITION).lef) $$(@D)/merge/$(PARTITION)/views/$(PARTITION).lef
+	BLOCK=$(TOP) BUILD_DIR=$$(@D)/merge/$(TOP) PLATFORM_DIR=$$(PLATFORM_DIR) \
+	    klayout -zz -r flow/common/gds_merge.py > $$(@D)/6_gds.log 2>&1 || { tail -10 $$(@D)/6_gds.log; exit 1; }
+	mv $$(@D)/merge/$(TOP)/6_final.gds $$@
+	@echo "eco: $$@ merged with $$(ECO_DIR_$(1))/6_final.gds"
+
+# Sign-off of the revision at both levels
+signoff-$(PARTITION)_eco$(1): $$(ECO_DIR_$(1))/views/views.done
+	signoff run signoff/$(PARTITION)_eco$(1).toml
+signoff-$(TOP)_eco$(1): $$(ECO_TOP_DIR_$(1))/6_final.gds signoff-$(PARTITION)_eco$(1)
+	signoff run signoff/$(TOP)_eco$(1).toml
+endef
+
+# The lock rule swaps the threshold module that the revised synthesis wrote
+ECO_NETLIST_1 = $(BUILD)/eco1/$(PARTITION)/1_synth.v
+
+# The premature flags are synthesized alone from their own module and spliced in
+ECO_NETLIST_2 = $(BUILD)/eco2/splice/1_synth.v
+$(BUILD)/eco2/splice/1_synth.v: eco/eco2_premature_splice.v constraints/$(PARTITION).func.sdc tools/synth.tcl tools/eco.mk
+	$(call eco_synthesize,lta_premature_splice,$(@D),eco/eco2_premature_splice.v,constraints/$(PARTITION).func.sdc,,,)
+
+$(foreach n,1 2,$(eval $(call eco_revision,$(n))))
