@@ -71,3 +71,43 @@ folder, one page per decision.
      - 0
      - about 62,000 incl. partitions
      - :doc:`t2_top_clock`
+   * - Q3
+     - ``lta_quad``
+     - sign-off
+     - +69.9 *sign-off*
+     - 0
+     - +8.2 *sign-off*
+     - 0
+     - 0
+     - 2,366
+     - :doc:`q3_sram_clock_slew`
+   * - T3
+     - ``lta_top``
+     - sign-off
+     - met *sign-off* (-10.5 *flow*)
+     - 0
+     - met *sign-off*
+     - 0
+     - 0
+     - about 62,000 incl. partitions
+     - :doc:`t3_top_ports`
+   * - E1
+     - ``lta_quad`` lock rule
+     - sign-off
+     - +69.9 *sign-off*
+     - 0
+     - +8.2 *sign-off*
+     - 0
+     - 0
+     - 2,366
+     - :doc:`e1_e2_late_changes`
+   * - E2
+     - ``lta_quad`` premature request
+     - sign-off
+     - +69.9 *sign-off*
+     - 0
+     - +8.1 *sign-off*
+     - 0
+     - 0
+     - about 2,380
+     - :doc:`e1_e2_late_changes`

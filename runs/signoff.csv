@@ -14,3 +14,35 @@ lta_quad,setup_slack_ns,0.069887
 lta_quad,synth_cells,12524
 lta_quad,timed_endpoints,14288
 lta_quad,wire_length_um,97902.4
+lta_quad_eco1,bench_cycles,4096
+lta_quad_eco1,bench_drain_records_per_cycle,1
+lta_quad_eco1,bench_lane_words_per_cycle,16
+lta_quad_eco1,cell_area_um2,2366.22
+lta_quad_eco1,core_area_um2,12762.5
+lta_quad_eco1,die_area_um2,13265.6
+lta_quad_eco1,eco_cells_added_or_moved,12
+lta_quad_eco1,excepted_endpoints,0
+lta_quad_eco1,exceptions,2
+lta_quad_eco1,hold_slack_ns,0.008232
+lta_quad_eco1,period_ns,0.8889
+lta_quad_eco1,power_mw,29.7133
+lta_quad_eco1,setup_slack_ns,0.069887
+lta_quad_eco1,synth_cells,12560
+lta_quad_eco1,timed_endpoints,14288
+lta_quad_eco1,wire_length_um,97906.3
+lta_top,bench_cycles,4096
+lta_top,bench_drain_records_per_cycle,1
+lta_top,bench_lane_words_per_cycle,16
+lta_top,cell_area_um2,6138.14
+lta_top,core_area_um2,81788.3
+lta_top,die_area_um2,83034.2
+lta_top,excepted_endpoints,356
+lta_top,exceptions,18
+lta_top,hold_slack_ns,0.009407
+lta_top,max_delays_ns,10.8889
+lta_top,period_ns,0.8889
+lta_top,power_mw,151.278
+lta_top,setup_slack_ns,0.015419
+lta_top,synth_cells,17128
+lta_top,timed_endpoints,40472
+lta_top,wire_length_um,479276

@@ -40,8 +40,8 @@ modes = ["func"]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 5.0]
-output_ns = [0.0, 5.0]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
 modes = ["shift"]
 
 [[timing.port]]
