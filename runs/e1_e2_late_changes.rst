@@ -38,7 +38,7 @@ E2, premature request
      - +69.9 and +8.1
 
 The first sign-off runs of both revisions passed every check except ``record``, which
-needs their figures in ``runs/signoff.csv``. The runs with ``--record`` are in the
-sign-off reports under ``runs/reports``. The top of each revision uses the unchanged
+needs their figures in ``runs/signoff.csv``. The runs with ``--record`` gave SIGNOFF
+PASS for both (excerpts in ``runs/reports``). The top of each revision uses the unchanged
 top layout with the revised partition's views and GDS, so it carries the base top's
 open items.

@@ -30,6 +30,22 @@ lta_quad_eco1,setup_slack_ns,0.069887
 lta_quad_eco1,synth_cells,12560
 lta_quad_eco1,timed_endpoints,14288
 lta_quad_eco1,wire_length_um,97906.3
+lta_quad_eco2,bench_cycles,4096
+lta_quad_eco2,bench_drain_records_per_cycle,1
+lta_quad_eco2,bench_lane_words_per_cycle,16
+lta_quad_eco2,cell_area_um2,2374.46
+lta_quad_eco2,core_area_um2,12762.5
+lta_quad_eco2,die_area_um2,13265.6
+lta_quad_eco2,eco_cells_added_or_moved,61
+lta_quad_eco2,excepted_endpoints,0
+lta_quad_eco2,exceptions,2
+lta_quad_eco2,hold_slack_ns,0.008067
+lta_quad_eco2,period_ns,0.8889
+lta_quad_eco2,power_mw,29.722
+lta_quad_eco2,setup_slack_ns,0.069887
+lta_quad_eco2,synth_cells,12714
+lta_quad_eco2,timed_endpoints,14304
+lta_quad_eco2,wire_length_um,98676.5
 lta_top,bench_cycles,4096
 lta_top,bench_drain_records_per_cycle,1
 lta_top,bench_lane_words_per_cycle,16
