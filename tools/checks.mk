@@ -118,6 +118,7 @@ check-selftest:
 	$(call expect_failure,scan,chain 7.*FAIL,check-scan SCAN_NETLISTS=$(CHECK_CASES)/scan_long_chain/lta_top.v \
 	    QUAD_CHAINS=$(CHECK_CASES)/scan_long_chain/quad_chains.txt TOP_CHAINS=$(CHECK_CASES)/scan_long_chain/top_chains.txt \
 	    CHECKS=$(CHECKS)/selftest)
+	$(call expect_failure,bumps,lta_top.toml differs,check-bumps BUMP_CONFIGS=$(CHECK_CASES)/bump_stale/lta_top.toml)
 	@echo "check-selftest: PASS, every check failed on its bad input"
 
 TINY_HIERARCHY = QUAD_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_quad.v TOP_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_top.v \
