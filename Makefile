@@ -155,11 +155,33 @@ ci:
 	$(MAKE) --no-print-directory check-reset check-selftest
 	@echo "ci: every step passed"
 
-# Sign-off of every level, and of each late change where its rules are present
+# The top's sign-off feed points must match the bump plan
+BUMP_CONFIGS ?= signoff/$(TOP).toml signoff/$(TOP)_eco1.toml signoff/$(TOP)_eco2.toml
+.PHONY: check-bumps
+check-bumps:
+	python3 scripts/bump_sources.py --check $(BUMP_CONFIGS)
+
+# Target checks that sign-off does not make, on the final layouts and netlists of both
+# levels and on the late changes' partitions, then each check on its bad input
+FINAL_NETLISTS = $(BUILD)/$(PARTITION)/views/$(PARTITION).v $(BUILD)/$(TOP)/views/$(TOP).v
+.PHONY: signoff-checks
+signoff-checks: views-$(PARTITION) views-$(TOP)
+	$(MAKE) --no-print-directory check-bumps
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=route
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route
+	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan
+	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(FINAL_NETLISTS)"
+	$(if $(wildcard eco/eco.mk),$(foreach n,1 2,$(MAKE) --no-print-directory eco-check-scan-$(n) &&) true)
+	$(MAKE) --no-print-directory check-selftest
+	@echo "signoff-checks: every target check passed"
+
+# Sign-off of every level, and of each late change where its rules are present.
+# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2,signoff-$(TOP)_eco$(n)))
-signoff: $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF)
+signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF)
 signoff-%: $(BUILD)/%/views/views.done
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))

@@ -510,6 +510,34 @@ supply pins on M6. The top adds M7 straps (sharing M7 with signals) and a mesh
 on M8 and M9, and it is fed at bump sites on M9 on a 50 um grid for each
 rail. The SRAMs' supply pins connect to the grid of their level.
 
+The M8 and M9 straps are 2 um wide, the widest that the kit's rules allow, and
+each rail has one every 10 um on both layers. M8 and M9 have 0.4 ohm a square,
+so the mesh must be dense. A sparser mesh of 1.6 um straps every 25 um left the
+top at 2.2% (run T4). Each bump lands on a 16 um pad over one M9 strap of its
+rail, and the analysis feeds the strap along the pad's length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump columns (x, um)
+     - Bump rows (y, um)
+     - Bumps
+   * - VDD
+     - 28.5 + 50 i, i = 0 to 4
+     - 25 + 50 j, j = 0 to 5
+     - 30
+   * - VSS
+     - 33.5 + 50 i, i = 0 to 4
+     - 50 + 50 j, j = 0 to 5
+     - 30
+
+The rails alternate every 25 um along a column, and a column of VSS bumps
+stands 5 um east of its VDD column, on the neighbouring strap. Five columns fit
+the 262 um die with the pads inside it. ``scripts/bump_sources.py`` writes these
+sites into the top's sign-off configurations, and ``make check-bumps`` fails
+when a configuration differs from the plan.
+
 The static drop limit of 3% per rail is shared between the levels, because
 their drops add. The partition may drop 1% and the top 2%. The SRAMs are taken
 at fixed power in the analysis.

@@ -92,9 +92,9 @@ $$(ECO_TOP_DIR_$(1))/6_final.gds: $(BUILD)/$(TOP)/6_final.gds $$(ECO_DIR_$(1))/6
 
 # Sign-off of the revision at both levels
 signoff-$(PARTITION)_eco$(1): $$(ECO_DIR_$(1))/views/views.done
-	signoff run signoff/$(PARTITION)_eco$(1).toml
+	signoff run signoff/$(PARTITION)_eco$(1).toml $(SIGNOFF_FLAGS)
 signoff-$(TOP)_eco$(1): $$(ECO_TOP_DIR_$(1))/6_final.gds signoff-$(PARTITION)_eco$(1)
-	signoff run signoff/$(TOP)_eco$(1).toml
+	signoff run signoff/$(TOP)_eco$(1).toml $(SIGNOFF_FLAGS)
 endef
 
 # The lock rule swaps the threshold module that the revised synthesis wrote

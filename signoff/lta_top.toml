@@ -106,7 +106,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-# Bump sites on M9, 50 um apart for each rail
+# Feed points of the bump plan, written by scripts/bump_sources.py
 [power]
-sources.VDD = [["M9", 8.680, 25.0], ["M9", 8.680, 75.0], ["M9", 8.680, 125.0], ["M9", 8.680, 175.0], ["M9", 8.680, 225.0], ["M9", 8.680, 275.0], ["M9", 58.680, 25.0], ["M9", 58.680, 75.0], ["M9", 58.680, 125.0], ["M9", 58.680, 175.0], ["M9", 58.680, 225.0], ["M9", 58.680, 275.0], ["M9", 108.680, 25.0], ["M9", 108.680, 75.0], ["M9", 108.680, 125.0], ["M9", 108.680, 175.0], ["M9", 108.680, 225.0], ["M9", 108.680, 275.0], ["M9", 158.680, 25.0], ["M9", 158.680, 75.0], ["M9", 158.680, 125.0], ["M9", 158.680, 175.0], ["M9", 158.680, 225.0], ["M9", 158.680, 275.0], ["M9", 208.680, 25.0], ["M9", 208.680, 75.0], ["M9", 208.680, 125.0], ["M9", 208.680, 175.0], ["M9", 208.680, 225.0], ["M9", 208.680, 275.0], ["M9", 258.680, 25.0], ["M9", 258.680, 75.0], ["M9", 258.680, 125.0], ["M9", 258.680, 175.0], ["M9", 258.680, 225.0], ["M9", 258.680, 275.0]]
-sources.VSS = [["M9", 6.080, 50.0], ["M9", 6.080, 100.0], ["M9", 6.080, 150.0], ["M9", 6.080, 200.0], ["M9", 6.080, 250.0], ["M9", 6.080, 300.0], ["M9", 56.080, 50.0], ["M9", 56.080, 100.0], ["M9", 56.080, 150.0], ["M9", 56.080, 200.0], ["M9", 56.080, 250.0], ["M9", 56.080, 300.0], ["M9", 106.080, 50.0], ["M9", 106.080, 100.0], ["M9", 106.080, 150.0], ["M9", 106.080, 200.0], ["M9", 106.080, 250.0], ["M9", 106.080, 300.0], ["M9", 156.080, 50.0], ["M9", 156.080, 100.0], ["M9", 156.080, 150.0], ["M9", 156.080, 200.0], ["M9", 156.080, 250.0], ["M9", 156.080, 300.0], ["M9", 206.080, 50.0], ["M9", 206.080, 100.0], ["M9", 206.080, 150.0], ["M9", 206.080, 200.0], ["M9", 206.080, 250.0], ["M9", 206.080, 300.0], ["M9", 256.080, 50.0], ["M9", 256.080, 100.0], ["M9", 256.080, 150.0], ["M9", 256.080, 200.0], ["M9", 256.080, 250.0], ["M9", 256.080, 300.0]]
+sources.VDD = [["M9", 28.5, 18.0], ["M9", 28.5, 20.0], ["M9", 28.5, 22.0], ["M9", 28.5, 24.0], ["M9", 28.5, 26.0], ["M9", 28.5, 28.0], ["M9", 28.5, 30.0], ["M9", 28.5, 32.0], ["M9", 28.5, 68.0], ["M9", 28.5, 70.0], ["M9", 28.5, 72.0], ["M9", 28.5, 74.0], ["M9", 28.5, 76.0], ["M9", 28.5, 78.0], ["M9", 28.5, 80.0], ["M9", 28.5, 82.0], ["M9", 28.5, 118.0], ["M9", 28.5, 120.0], ["M9", 28.5, 122.0], ["M9", 28.5, 124.0], ["M9", 28.5, 126.0], ["M9", 28.5, 128.0], ["M9", 28.5, 130.0], ["M9", 28.5, 132.0], ["M9", 28.5, 168.0], ["M9", 28.5, 170.0], ["M9", 28.5, 172.0], ["M9", 28.5, 174.0], ["M9", 28.5, 176.0], ["M9", 28.5, 178.0], ["M9", 28.5, 180.0], ["M9", 28.5, 182.0], ["M9", 28.5, 218.0], ["M9", 28.5, 220.0], ["M9", 28.5, 222.0], ["M9", 28.5, 224.0], ["M9", 28.5, 226.0], ["M9", 28.5, 228.0], ["M9", 28.5, 230.0], ["M9", 28.5, 232.0], ["M9", 28.5, 268.0], ["M9", 28.5, 270.0], ["M9", 28.5, 272.0], ["M9", 28.5, 274.0], ["M9", 28.5, 276.0], ["M9", 28.5, 278.0], ["M9", 28.5, 280.0], ["M9", 28.5, 282.0], ["M9", 78.5, 18.0], ["M9", 78.5, 20.0], ["M9", 78.5, 22.0], ["M9", 78.5, 24.0], ["M9", 78.5, 26.0], ["M9", 78.5, 28.0], ["M9", 78.5, 30.0], ["M9", 78.5, 32.0], ["M9", 78.5, 68.0], ["M9", 78.5, 70.0], ["M9", 78.5, 72.0], ["M9", 78.5, 74.0], ["M9", 78.5, 76.0], ["M9", 78.5, 78.0], ["M9", 78.5, 80.0], ["M9", 78.5, 82.0], ["M9", 78.5, 118.0], ["M9", 78.5, 120.0], ["M9", 78.5, 122.0], ["M9", 78.5, 124.0], ["M9", 78.5, 126.0], ["M9", 78.5, 128.0], ["M9", 78.5, 130.0], ["M9", 78.5, 132.0], ["M9", 78.5, 168.0], ["M9", 78.5, 170.0], ["M9", 78.5, 172.0], ["M9", 78.5, 174.0], ["M9", 78.5, 176.0], ["M9", 78.5, 178.0], ["M9", 78.5, 180.0], ["M9", 78.5, 182.0], ["M9", 78.5, 218.0], ["M9", 78.5, 220.0], ["M9", 78.5, 222.0], ["M9", 78.5, 224.0], ["M9", 78.5, 226.0], ["M9", 78.5, 228.0], ["M9", 78.5, 230.0], ["M9", 78.5, 232.0], ["M9", 78.5, 268.0], ["M9", 78.5, 270.0], ["M9", 78.5, 272.0], ["M9", 78.5, 274.0], ["M9", 78.5, 276.0], ["M9", 78.5, 278.0], ["M9", 78.5, 280.0], ["M9", 78.5, 282.0], ["M9", 128.5, 18.0], ["M9", 128.5, 20.0], ["M9", 128.5, 22.0], ["M9", 128.5, 24.0], ["M9", 128.5, 26.0], ["M9", 128.5, 28.0], ["M9", 128.5, 30.0], ["M9", 128.5, 32.0], ["M9", 128.5, 68.0], ["M9", 128.5, 70.0], ["M9", 128.5, 72.0], ["M9", 128.5, 74.0], ["M9", 128.5, 76.0], ["M9", 128.5, 78.0], ["M9", 128.5, 80.0], ["M9", 128.5, 82.0], ["M9", 128.5, 118.0], ["M9", 128.5, 120.0], ["M9", 128.5, 122.0], ["M9", 128.5, 124.0], ["M9", 128.5, 126.0], ["M9", 128.5, 128.0], ["M9", 128.5, 130.0], ["M9", 128.5, 132.0], ["M9", 128.5, 168.0], ["M9", 128.5, 170.0], ["M9", 128.5, 172.0], ["M9", 128.5, 174.0], ["M9", 128.5, 176.0], ["M9", 128.5, 178.0], ["M9", 128.5, 180.0], ["M9", 128.5, 182.0], ["M9", 128.5, 218.0], ["M9", 128.5, 220.0], ["M9", 128.5, 222.0], ["M9", 128.5, 224.0], ["M9", 128.5, 226.0], ["M9", 128.5, 228.0], ["M9", 128.5, 230.0], ["M9", 128.5, 232.0], ["M9", 128.5, 268.0], ["M9", 128.5, 270.0], ["M9", 128.5, 272.0], ["M9", 128.5, 274.0], ["M9", 128.5, 276.0], ["M9", 128.5, 278.0], ["M9", 128.5, 280.0], ["M9", 128.5, 282.0], ["M9", 178.5, 18.0], ["M9", 178.5, 20.0], ["M9", 178.5, 22.0], ["M9", 178.5, 24.0], ["M9", 178.5, 26.0], ["M9", 178.5, 28.0], ["M9", 178.5, 30.0], ["M9", 178.5, 32.0], ["M9", 178.5, 68.0], ["M9", 178.5, 70.0], ["M9", 178.5, 72.0], ["M9", 178.5, 74.0], ["M9", 178.5, 76.0], ["M9", 178.5, 78.0], ["M9", 178.5, 80.0], ["M9", 178.5, 82.0], ["M9", 178.5, 118.0], ["M9", 178.5, 120.0], ["M9", 178.5, 122.0], ["M9", 178.5, 124.0], ["M9", 178.5, 126.0], ["M9", 178.5, 128.0], ["M9", 178.5, 130.0], ["M9", 178.5, 132.0], ["M9", 178.5, 168.0], ["M9", 178.5, 170.0], ["M9", 178.5, 172.0], ["M9", 178.5, 174.0], ["M9", 178.5, 176.0], ["M9", 178.5, 178.0], ["M9", 178.5, 180.0], ["M9", 178.5, 182.0], ["M9", 178.5, 218.0], ["M9", 178.5, 220.0], ["M9", 178.5, 222.0], ["M9", 178.5, 224.0], ["M9", 178.5, 226.0], ["M9", 178.5, 228.0], ["M9", 178.5, 230.0], ["M9", 178.5, 232.0], ["M9", 178.5, 268.0], ["M9", 178.5, 270.0], ["M9", 178.5, 272.0], ["M9", 178.5, 274.0], ["M9", 178.5, 276.0], ["M9", 178.5, 278.0], ["M9", 178.5, 280.0], ["M9", 178.5, 282.0], ["M9", 228.5, 18.0], ["M9", 228.5, 20.0], ["M9", 228.5, 22.0], ["M9", 228.5, 24.0], ["M9", 228.5, 26.0], ["M9", 228.5, 28.0], ["M9", 228.5, 30.0], ["M9", 228.5, 32.0], ["M9", 228.5, 68.0], ["M9", 228.5, 70.0], ["M9", 228.5, 72.0], ["M9", 228.5, 74.0], ["M9", 228.5, 76.0], ["M9", 228.5, 78.0], ["M9", 228.5, 80.0], ["M9", 228.5, 82.0], ["M9", 228.5, 118.0], ["M9", 228.5, 120.0], ["M9", 228.5, 122.0], ["M9", 228.5, 124.0], ["M9", 228.5, 126.0], ["M9", 228.5, 128.0], ["M9", 228.5, 130.0], ["M9", 228.5, 132.0], ["M9", 228.5, 168.0], ["M9", 228.5, 170.0], ["M9", 228.5, 172.0], ["M9", 228.5, 174.0], ["M9", 228.5, 176.0], ["M9", 228.5, 178.0], ["M9", 228.5, 180.0], ["M9", 228.5, 182.0], ["M9", 228.5, 218.0], ["M9", 228.5, 220.0], ["M9", 228.5, 222.0], ["M9", 228.5, 224.0], ["M9", 228.5, 226.0], ["M9", 228.5, 228.0], ["M9", 228.5, 230.0], ["M9", 228.5, 232.0], ["M9", 228.5, 268.0], ["M9", 228.5, 270.0], ["M9", 228.5, 272.0], ["M9", 228.5, 274.0], ["M9", 228.5, 276.0], ["M9", 228.5, 278.0], ["M9", 228.5, 280.0], ["M9", 228.5, 282.0]]
+sources.VSS = [["M9", 33.5, 43.0], ["M9", 33.5, 45.0], ["M9", 33.5, 47.0], ["M9", 33.5, 49.0], ["M9", 33.5, 51.0], ["M9", 33.5, 53.0], ["M9", 33.5, 55.0], ["M9", 33.5, 57.0], ["M9", 33.5, 93.0], ["M9", 33.5, 95.0], ["M9", 33.5, 97.0], ["M9", 33.5, 99.0], ["M9", 33.5, 101.0], ["M9", 33.5, 103.0], ["M9", 33.5, 105.0], ["M9", 33.5, 107.0], ["M9", 33.5, 143.0], ["M9", 33.5, 145.0], ["M9", 33.5, 147.0], ["M9", 33.5, 149.0], ["M9", 33.5, 151.0], ["M9", 33.5, 153.0], ["M9", 33.5, 155.0], ["M9", 33.5, 157.0], ["M9", 33.5, 193.0], ["M9", 33.5, 195.0], ["M9", 33.5, 197.0], ["M9", 33.5, 199.0], ["M9", 33.5, 201.0], ["M9", 33.5, 203.0], ["M9", 33.5, 205.0], ["M9", 33.5, 207.0], ["M9", 33.5, 243.0], ["M9", 33.5, 245.0], ["M9", 33.5, 247.0], ["M9", 33.5, 249.0], ["M9", 33.5, 251.0], ["M9", 33.5, 253.0], ["M9", 33.5, 255.0], ["M9", 33.5, 257.0], ["M9", 33.5, 293.0], ["M9", 33.5, 295.0], ["M9", 33.5, 297.0], ["M9", 33.5, 299.0], ["M9", 33.5, 301.0], ["M9", 33.5, 303.0], ["M9", 33.5, 305.0], ["M9", 33.5, 307.0], ["M9", 83.5, 43.0], ["M9", 83.5, 45.0], ["M9", 83.5, 47.0], ["M9", 83.5, 49.0], ["M9", 83.5, 51.0], ["M9", 83.5, 53.0], ["M9", 83.5, 55.0], ["M9", 83.5, 57.0], ["M9", 83.5, 93.0], ["M9", 83.5, 95.0], ["M9", 83.5, 97.0], ["M9", 83.5, 99.0], ["M9", 83.5, 101.0], ["M9", 83.5, 103.0], ["M9", 83.5, 105.0], ["M9", 83.5, 107.0], ["M9", 83.5, 143.0], ["M9", 83.5, 145.0], ["M9", 83.5, 147.0], ["M9", 83.5, 149.0], ["M9", 83.5, 151.0], ["M9", 83.5, 153.0], ["M9", 83.5, 155.0], ["M9", 83.5, 157.0], ["M9", 83.5, 193.0], ["M9", 83.5, 195.0], ["M9", 83.5, 197.0], ["M9", 83.5, 199.0], ["M9", 83.5, 201.0], ["M9", 83.5, 203.0], ["M9", 83.5, 205.0], ["M9", 83.5, 207.0], ["M9", 83.5, 243.0], ["M9", 83.5, 245.0], ["M9", 83.5, 247.0], ["M9", 83.5, 249.0], ["M9", 83.5, 251.0], ["M9", 83.5, 253.0], ["M9", 83.5, 255.0], ["M9", 83.5, 257.0], ["M9", 83.5, 293.0], ["M9", 83.5, 295.0], ["M9", 83.5, 297.0], ["M9", 83.5, 299.0], ["M9", 83.5, 301.0], ["M9", 83.5, 303.0], ["M9", 83.5, 305.0], ["M9", 83.5, 307.0], ["M9", 133.5, 43.0], ["M9", 133.5, 45.0], ["M9", 133.5, 47.0], ["M9", 133.5, 49.0], ["M9", 133.5, 51.0], ["M9", 133.5, 53.0], ["M9", 133.5, 55.0], ["M9", 133.5, 57.0], ["M9", 133.5, 93.0], ["M9", 133.5, 95.0], ["M9", 133.5, 97.0], ["M9", 133.5, 99.0], ["M9", 133.5, 101.0], ["M9", 133.5, 103.0], ["M9", 133.5, 105.0], ["M9", 133.5, 107.0], ["M9", 133.5, 143.0], ["M9", 133.5, 145.0], ["M9", 133.5, 147.0], ["M9", 133.5, 149.0], ["M9", 133.5, 151.0], ["M9", 133.5, 153.0], ["M9", 133.5, 155.0], ["M9", 133.5, 157.0], ["M9", 133.5, 193.0], ["M9", 133.5, 195.0], ["M9", 133.5, 197.0], ["M9", 133.5, 199.0], ["M9", 133.5, 201.0], ["M9", 133.5, 203.0], ["M9", 133.5, 205.0], ["M9", 133.5, 207.0], ["M9", 133.5, 243.0], ["M9", 133.5, 245.0], ["M9", 133.5, 247.0], ["M9", 133.5, 249.0], ["M9", 133.5, 251.0], ["M9", 133.5, 253.0], ["M9", 133.5, 255.0], ["M9", 133.5, 257.0], ["M9", 133.5, 293.0], ["M9", 133.5, 295.0], ["M9", 133.5, 297.0], ["M9", 133.5, 299.0], ["M9", 133.5, 301.0], ["M9", 133.5, 303.0], ["M9", 133.5, 305.0], ["M9", 133.5, 307.0], ["M9", 183.5, 43.0], ["M9", 183.5, 45.0], ["M9", 183.5, 47.0], ["M9", 183.5, 49.0], ["M9", 183.5, 51.0], ["M9", 183.5, 53.0], ["M9", 183.5, 55.0], ["M9", 183.5, 57.0], ["M9", 183.5, 93.0], ["M9", 183.5, 95.0], ["M9", 183.5, 97.0], ["M9", 183.5, 99.0], ["M9", 183.5, 101.0], ["M9", 183.5, 103.0], ["M9", 183.5, 105.0], ["M9", 183.5, 107.0], ["M9", 183.5, 143.0], ["M9", 183.5, 145.0], ["M9", 183.5, 147.0], ["M9", 183.5, 149.0], ["M9", 183.5, 151.0], ["M9", 183.5, 153.0], ["M9", 183.5, 155.0], ["M9", 183.5, 157.0], ["M9", 183.5, 193.0], ["M9", 183.5, 195.0], ["M9", 183.5, 197.0], ["M9", 183.5, 199.0], ["M9", 183.5, 201.0], ["M9", 183.5, 203.0], ["M9", 183.5, 205.0], ["M9", 183.5, 207.0], ["M9", 183.5, 243.0], ["M9", 183.5, 245.0], ["M9", 183.5, 247.0], ["M9", 183.5, 249.0], ["M9", 183.5, 251.0], ["M9", 183.5, 253.0], ["M9", 183.5, 255.0], ["M9", 183.5, 257.0], ["M9", 183.5, 293.0], ["M9", 183.5, 295.0], ["M9", 183.5, 297.0], ["M9", 183.5, 299.0], ["M9", 183.5, 301.0], ["M9", 183.5, 303.0], ["M9", 183.5, 305.0], ["M9", 183.5, 307.0], ["M9", 233.5, 43.0], ["M9", 233.5, 45.0], ["M9", 233.5, 47.0], ["M9", 233.5, 49.0], ["M9", 233.5, 51.0], ["M9", 233.5, 53.0], ["M9", 233.5, 55.0], ["M9", 233.5, 57.0], ["M9", 233.5, 93.0], ["M9", 233.5, 95.0], ["M9", 233.5, 97.0], ["M9", 233.5, 99.0], ["M9", 233.5, 101.0], ["M9", 233.5, 103.0], ["M9", 233.5, 105.0], ["M9", 233.5, 107.0], ["M9", 233.5, 143.0], ["M9", 233.5, 145.0], ["M9", 233.5, 147.0], ["M9", 233.5, 149.0], ["M9", 233.5, 151.0], ["M9", 233.5, 153.0], ["M9", 233.5, 155.0], ["M9", 233.5, 157.0], ["M9", 233.5, 193.0], ["M9", 233.5, 195.0], ["M9", 233.5, 197.0], ["M9", 233.5, 199.0], ["M9", 233.5, 201.0], ["M9", 233.5, 203.0], ["M9", 233.5, 205.0], ["M9", 233.5, 207.0], ["M9", 233.5, 243.0], ["M9", 233.5, 245.0], ["M9", 233.5, 247.0], ["M9", 233.5, 249.0], ["M9", 233.5, 251.0], ["M9", 233.5, 253.0], ["M9", 233.5, 255.0], ["M9", 233.5, 257.0], ["M9", 233.5, 293.0], ["M9", 233.5, 295.0], ["M9", 233.5, 297.0], ["M9", 233.5, 299.0], ["M9", 233.5, 301.0], ["M9", 233.5, 303.0], ["M9", 233.5, 305.0], ["M9", 233.5, 307.0]]

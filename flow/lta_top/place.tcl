@@ -16,6 +16,13 @@ puts "report: global placement, setup WNS [format %.1f [sta::worst_slack -max]] 
 
 # Buffer the ports and repair slew, capacitance and fanout
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
+
+# Hold every port net between its pin and its buffer. Setup repair otherwise removes a
+# port buffer on a tight path (evt_ready) and hangs logic on the port itself.
+foreach port [[ord::get_db_block] getBTerms] {
+    if {[regexp {^clk_} [$port getName]] || [$port getSigType] in {POWER GROUND}} continue
+    [$port getNet] setDoNotTouch 1
+}
 repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
