@@ -161,12 +161,18 @@ BUMP_CONFIGS ?= signoff/$(TOP).toml signoff/$(TOP)_eco1.toml signoff/$(TOP)_eco2
 check-bumps:
 	python3 scripts/bump_sources.py --check $(BUMP_CONFIGS)
 
+# The lock path and the aligner keep 10% of the period at the partition's placement
+MARGINS_LOG ?= $(BUILD)/$(PARTITION)/3_place.log
+.PHONY: check-margins
+check-margins:
+	python3 -B scripts/check_margins.py --log $(MARGINS_LOG) --pending signoff/pending
+
 # Target checks that sign-off does not make, on the final layouts and netlists of both
 # levels and on the late changes' partitions, then each check on its bad input
 FINAL_NETLISTS = $(BUILD)/$(PARTITION)/views/$(PARTITION).v $(BUILD)/$(TOP)/views/$(TOP).v
 .PHONY: signoff-checks
 signoff-checks: views-$(PARTITION) views-$(TOP)
-	$(MAKE) --no-print-directory check-bumps
+	$(MAKE) --no-print-directory check-bumps check-margins
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=route
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route
 	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan

@@ -42,12 +42,24 @@ LEVELS = {
 }
 
 failures = []
+reported = []
 
 
 def report(name, passed, text):
     print("  %-14s %-64s %s" % (name, text, "ok" if passed else "FAIL"))
+    reported.append(name)
     if not passed:
         failures.append(name)
+
+
+def pending_keys(path):
+    """Keys of the rows in an open-items file, one row a line after its key."""
+    keys = set()
+    with open(path) as stream:
+        for line in stream:
+            if line.strip() and not line.startswith("#"):
+                keys.add(line.split()[0])
+    return keys
 
 
 def check_outline(design, lef, level):
@@ -275,6 +287,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", nargs="*", default=[])
     parser.add_argument("--lef", nargs="*", default=[], help="abstracts of hardened blocks")
+    parser.add_argument("--pending", help="open items: a failed item listed as ITEM_BLOCK is open, not failed")
     options = parser.parse_args()
 
     print("check-floorplan %s %s: %s" % (options.block, options.stage, options.def_path))
@@ -301,9 +314,29 @@ def main():
     except (layout_reader.ReadError, scan_chains.ChainError, OSError, ValueError, KeyError) as error:
         print("  error: %s" % error)
         failures.append("error")
-    verdict = "FAIL (%s)" % ", ".join(dict.fromkeys(failures)) if failures else "PASS"
+    # Split the listed misses from the failures, and fail a listed item that passes
+    listed = set()
+    if options.pending:
+        try:
+            listed = pending_keys(options.pending)
+        except OSError as error:
+            print("  error: %s" % error)
+            failures.append("error")
+    key = lambda name: "%s_%s" % (name.replace(" ", "_"), options.block)
+    open_items = [name for name in dict.fromkeys(failures) if key(name) in listed]
+    for name in dict.fromkeys(reported):
+        if key(name) in listed and name not in failures:
+            print("  %-14s %-64s %s" % (name, "passes, but %s stands in the open items: remove the row" % key(name), "FAIL"))
+            failures.append("stale %s" % key(name))
+    failed = [name for name in dict.fromkeys(failures) if name not in open_items]
+    if failed:
+        verdict = "FAIL (%s)" % ", ".join(failed)
+    elif open_items:
+        verdict = "OPEN (%s listed in %s)" % (", ".join(open_items), options.pending)
+    else:
+        verdict = "PASS"
     print("check-floorplan %s %s: %s" % (options.block, options.stage, verdict))
-    return 1 if failures else 0
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
