@@ -12,6 +12,7 @@ BLOCK ?= lta_quad
 STAGE ?= place
 FLOORPLAN_DEF ?= $(BUILD)/$(BLOCK)/$(if $(filter route,$(STAGE)),6_final,3_place).def
 FLOORPLAN_SETTINGS ?= flow/$(BLOCK)/setup.tcl
+FLOORPLAN_PENDING ?= signoff/pending
 QUAD_LEF ?= $(BUILD)/lta_quad/views/lta_quad.lef
 chain_file = $(BUILD)/$(1)/scan_chains.txt
 QUAD_CHAINS ?= $(call chain_file,lta_quad)
@@ -39,7 +40,8 @@ CELL_MODELS := $(CHECKS)/models/cells.f
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --block $(BLOCK) --stage $(STAGE) --def $(FLOORPLAN_DEF) \
-	    --chains $(FLOORPLAN_CHAINS) --settings $(FLOORPLAN_SETTINGS) $(if $(filter lta_top,$(BLOCK)),--lef $(QUAD_LEF))
+	    --chains $(FLOORPLAN_CHAINS) --settings $(FLOORPLAN_SETTINGS) $(if $(filter lta_top,$(BLOCK)),--lef $(QUAD_LEF)) \
+	    --pending $(FLOORPLAN_PENDING)
 
 check-slvt:
 	$(PYTHON) scripts/check_slvt.py --quad $(SLVT_QUAD) --top $(SLVT_TOP)
@@ -109,6 +111,9 @@ check-selftest:
 	$(call expect_failure,floorplan,south pair.*FAIL,check-floorplan BLOCK=lta_quad STAGE=place \
 	    FLOORPLAN_DEF=$(CHECK_CASES)/floorplan_mirror/lta_quad.def FLOORPLAN_CHAINS=$(CHECK_CASES)/floorplan_mirror/scan_chains.txt \
 	    FLOORPLAN_SETTINGS=$(CHECK_CASES)/floorplan_mirror/setup.tcl)
+	$(call expect_failure,floorplan_pending,stale outline_lta_quad,check-floorplan BLOCK=lta_quad STAGE=place \
+	    FLOORPLAN_PENDING=$(CHECK_CASES)/floorplan_stale_row/pending)
+	$(call expect_failure,margins,0 reports of its slack,check-margins MARGINS_LOG=$(CHECK_CASES)/margins_missing/3_place.log)
 	$(call expect_failure,slvt,lta_quad .*SLVT.*FAIL,check-slvt \
 	    SLVT_QUAD=$(CHECK_CASES)/slvt_heavy/lta_quad.v SLVT_TOP=$(CHECK_CASES)/slvt_heavy/lta_top.v)
 	$(call expect_failure,clock,all .*skew.*FAIL,check-clock $(TINY_HIERARCHY) CHECKS=$(CHECKS)/selftest)
