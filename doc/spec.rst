@@ -714,3 +714,41 @@ The handshake model is run with ``make model``, and its page lists the
 sequences after a missed frame that the handshake run of the bench does not
 drive yet. The *Design review* page lists the findings on this plan and the
 run that covers each.
+
+Sign-off's mutant check runs the bench on mutated RTL. Three mutants that
+survived an earlier draw are now caught: a stuck history record bit that only
+a timestamp above bit 20 sets (the history run idles 2^20 cycles and then reads
+the newest records of every lane), a record bit of a lane whose history was
+never read back (every lane is read now), and an inverted high bit of the
+timeout counter, which still expired on time from the even TIMEOUT that the
+handshake run used (partition 3 now takes 61). Five survivors cannot be told
+apart at the ports and registers, and stay as known limits of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port or register shows it
+   * - Clock inverted on the TIMEOUT register's gate
+     - The register takes a write half a core cycle earlier. No timing is
+       specified for when a write through the asynchronous crossing takes
+       effect, so no expectation can tell the two apart.
+   * - Match condition inverted for the marker count
+     - Under the base rule the count stays at one while the search matches.
+       It differs only under the late lock rule, where the lock run's slipped
+       marker on lane 0 catches it.
+   * - Record-pending flag not reset
+     - Its source is reset a cycle later, and the SRAM enable and write
+       pointer are reset too, so any reset of the minimum length hides it.
+   * - Register-slice address loaded on every cycle
+     - The top holds ``rs_addr`` for the whole transfer and the slice uses it
+       only with a request. Only a bench of the partition alone could see it.
+   * - Miss count stepping 0, 3, 2 instead of 0, 1, 2
+     - With three misses to drop both reach the drop together. It differs
+       only under the late lock rule, where two misses on lane 11 catch it.
+
+The reference model judges the pair checker by the Interface page's rules
+for a request and an acknowledge in one cycle, for a change after the
+acknowledge, for fields in the expiry cycle and for a timeout of each new
+request. A model with any one of these four rules reversed fails at least one
+run (fields, random seed 1 or 2, or both_resets).

@@ -43,7 +43,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
     * - Stays active
-@@ -652,7 +651,8 @@
+@@ -680,7 +679,8 @@
  existing clock leaves and scan chains. Each change has an RTL patch in
  ``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
  the changed layout against the patched RTL, and its own sign-off run at both
@@ -53,7 +53,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  .. list-table::
     :header-rows: 1
-@@ -682,6 +682,8 @@
+@@ -710,6 +710,8 @@
  The self-checking testbench is written from the Interface page and checks the
  top against its own reference model. The lane-level bench of ``lta_quad``
  covers the search bound above at 8, 16 and 32 offsets under both lock rules.
@@ -203,20 +203,18 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
              c.timer_on = 1;
              c.timer_start = ts;
              if (!single_timeout)
-@@ -651,9 +654,9 @@
-     endfunction
+@@ -656,8 +659,8 @@
+     localparam int SPEC_READING = 5;
  
      function void step(longint ts, bit accepted, bit [4:0] new_request, bit ack_rise, int unsigned limit,
 -                       output bit [2:0] always_set, output bit [2:0] any_set);
 -      bit [2:0] verdict;
--      always_set = 3'b111;
 +                       output bit [3:0] always_set, output bit [3:0] any_set);
 +      bit [3:0] verdict;
-+      always_set = 4'b1111;
-       any_set = 0;
-       for (int v = 0; v < 16; v++) begin
-         verdict = step_variant(v, ts, accepted, new_request, ack_rise, limit);
-@@ -666,6 +669,8 @@
+       verdict = step_variant(SPEC_READING, ts, accepted, new_request, ack_rise, limit);
+       always_set = verdict;
+       any_set = verdict;
+@@ -667,6 +670,8 @@
          no_hold_count++;
        if (always_set[2])
          timeout_count++;
@@ -225,7 +223,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
      endfunction
  
      function bit pending();
-@@ -827,8 +832,8 @@
+@@ -828,8 +833,8 @@
      // One core cycle of every lane
      function void step(longint cycle, longint ts, bit [15:0] valid, bit [1023:0] data);
        lane_result result[16];
@@ -236,7 +234,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
        bit ack_rise;
        bit [63:0] record;
        bit [63:0] care;
-@@ -878,7 +883,7 @@
+@@ -879,7 +884,7 @@
            status_value[q][l % 4] = 1;
            status_raised[q][l % 4] = 1;
          end
@@ -245,7 +243,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
            if (always_set[l][v])
              status_value[q][4 + 4 * v + l % 4] = 1;
            else if (any_set[l][v])
-@@ -895,8 +900,8 @@
+@@ -896,8 +901,8 @@
        // Queue the events
        for (int l = 0; l < lanes; l++) begin
          mandatory = result[l].lock_changed || result[l].field_changed || result[l].control_parity ||
@@ -256,7 +254,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          if (!mandatory && !possible)
            continue;
          entry.record = '0;
-@@ -908,13 +913,13 @@
+@@ -909,13 +914,13 @@
          entry.record[23] = result[l].field_changed;
          entry.record[24] = result[l].control_parity;
          entry.record[25] = result[l].status_parity;
@@ -272,7 +270,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          if (lane[l].state == SEARCH)
            entry.care[20:16] = 0;
          entry.cycle = cycle;
-@@ -1278,9 +1283,7 @@
+@@ -1279,9 +1284,7 @@
            bit_seen_one |= {8'h0, s.status[q]} | ~{8'hFF, s.status_care[q]};
            bit_seen_zero |= ~{8'h0, s.status[q]} | ~{8'hFF, s.status_care[q]};
          end
@@ -285,7 +283,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
 --- a/tb/lta_top_tb.sv
 +++ b/tb/lta_top_tb.sv
-@@ -929,6 +929,86 @@
+@@ -943,6 +943,86 @@
    endtask
  
    //--------------------------------------------------------------------------------------------------------------
@@ -372,7 +370,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    // History records through the register port
  
    task automatic read_entry(int l, int entry, output bit [63:0] record);
-@@ -1634,6 +1714,7 @@
+@@ -1699,6 +1779,7 @@
        "lock": test_lock();
        "fields": test_fields();
        "handshake": test_handshake();
