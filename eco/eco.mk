@@ -26,9 +26,11 @@ ECO_RTL_$(1) = $$(call design_files,$(PARTITION)_eco$(1))
 
 eco$(1): eco-sim-$(1) $$(ECO_DIR_$(1))/6_final.gds eco-prove-$(1) $$(ECO_DIR_$(1))/views/views.done eco-top-$(1)
 
-# Copy the sources and apply the revision's patch
+# Copy the sources and apply the revision's patch, when the content of either changes
 eco-src-$(1): $$(ECO_SRC_$(1))/patched.stamp
-$$(ECO_SRC_$(1))/patched.stamp: $$(ECO_PATCH_$(1)) $$(ECO_SOURCES)
+$(BUILD)/eco$(1)/inputs.stamp: $$(ECO_PATCH_$(1)) $$(ECO_SOURCES) FORCE
+	$$(call stamp)
+$$(ECO_SRC_$(1))/patched.stamp: $(BUILD)/eco$(1)/inputs.stamp
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	cp -r rtl tb doc $$(@D)/
 	patch -p1 -s -d $$(@D) < $$(ECO_PATCH_$(1))
