@@ -111,3 +111,23 @@ folder, one page per decision.
      - 0
      - about 2,380
      - :doc:`e1_e2_late_changes`
+   * - T4
+     - ``lta_top``
+     - sign-off
+     - +22.9 *sign-off* (+7.7 *flow*)
+     - 0
+     - +10.0 *sign-off*
+     - 0
+     - 0
+     - about 62,000 incl. partitions
+     - :doc:`t4_top_power`
+   * - Q4
+     - ``lta_quad``, and the top on it
+     - partition GDS and views; the top to detailed routing
+     - +95.1 *flow*; top -253.5 *flow*
+     - 0; top -10,983
+     - +15.1 at FF *flow*; top -1.9
+     - 0
+     - 0; top 4,973 after detailed routing
+     - as Q3 (5,085 um2 placed, SRAMs included)
+     - :doc:`q4_lock_margin_trial`

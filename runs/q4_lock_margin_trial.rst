@@ -1,0 +1,49 @@
+Q4: placement repair margin trial
+=================================
+
+The lock path kept 52.5 ps of setup slack at placement in Q3, against the plan's 10%
+of the period (88.9 ps). The partition's placement repaired setup only to a 10 ps
+margin, so nothing pushed the lock path further. Q4 raised that margin to 95 ps at
+placement alone, leaving the later stages at 10 ps.
+
+The partition improved everywhere at no cost in area. The repair moved 1,743 cells to
+a faster threshold voltage and rebuilt 178 small cones of logic. SLVT cells rose from
+1.3% to 2.0% of the partition's cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow)
+     - Q3
+     - Q4
+   * - Lock path slack at placement (ps)
+     - +52.5
+     - +206.3
+   * - Aligner slack at placement (ps)
+     - +172.8
+     - +256.2
+   * - Placed cell area (um2)
+     - 5,086
+     - 5,085
+   * - Final setup WNS, SS (ps)
+     - +61.5
+     - +95.1
+   * - Final hold WNS, FF (ps)
+     - +15.9
+     - +15.1
+
+The top, rebuilt on the new partition's views, did not route. The views moved the
+partition's output arcs by about 10 ps, and the top's synthesis and placement came out
+different (17,391 cells after synthesis against 17,128). Detailed routing left 4,973
+violations, most of them where the east column's middle channel meets the spine
+(x 156 to 164 um, y 153 to 165 um), with the router reporting more nets than tracks
+there. Hold repair on that layout then inserted its limit of 8,000 buffers and broke
+setup by 253 ps.
+
+The trial was dropped, and the partition keeps its Q3 layout, on which the top closes
+(T4). The lock path's item stays open. The trial shows that the top's middle channel
+has little room in hand: global routing of the closed top already exceeds the adjusted
+capacity of 5,046 gcell edges (with free tracks on all of them), and a small change of
+the partition's timing was enough to tip detailed routing there. Partition changes
+that alter its views should be judged at the top's detailed routing, not at the
+partition alone.
