@@ -93,7 +93,7 @@ def check_utilization(design, lef, stage):
         report("utilization", abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE,
                text + ", target %.0f +/- %.0f" % (UTILIZATION, UTILIZATION_TOLERANCE))
     else:
-        report("utilization", percent <= UTILIZATION + UTILIZATION_TOLERANCE,
+        report("placed density", percent <= UTILIZATION + UTILIZATION_TOLERANCE,
                text + ", at most %.0f before routing" % (UTILIZATION + UTILIZATION_TOLERANCE))
 
 
