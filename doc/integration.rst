@@ -172,11 +172,14 @@ functional outputs are not defined during shift.
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on M9, as a mesh to be fed at bump
-sites on a 50 um grid for each rail, which is about 30 sites a rail on the
-planned die. The static drop limit of 3% per rail is used up inside the
-block, 1% in the partitions and 2% at the top, so the chip must hold the
-nominal supply at the bump sites.
+The supply pins ``VDD`` and ``VSS`` are on M9, as a mesh of 2 um straps
+every 10 um for each rail, to be fed at bump sites on a 50 um grid for each
+rail: 30 sites a rail on the 262 um by 317 um die. The sites, given in the
+specification's power section, lie on M9 straps of their rail, and each is
+taken as a 16 um pad that joins its strap along its length. The static drop
+limit of 3% per rail is used up inside the block, 1% in the partitions and 2%
+at the top, so the chip must hold the nominal supply at the bump sites. A bump
+plan with other sites, or smaller pads, needs the drop analysis again.
 
 The drop analysis takes each SRAM at a fixed power.
 
