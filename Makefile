@@ -189,5 +189,11 @@ signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOF
 signoff-%: $(BUILD)/%/views/views.done
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
+# Layout pictures of the README and the specification, scaled from each level's final picture
+.PHONY: doc-images
+doc-images: $(foreach level,$(LEVELS),doc/images/$(level).png)
+doc/images/%.png: $(BUILD)/%/6_final.png
+	convert $< -resize 300x -colors 256 -set comment "written by make doc-images from $<" $@
+
 clean-layout:
 	rm -rf $(foreach level,$(LEVELS),$(BUILD)/$(level))
