@@ -47,3 +47,15 @@ capacity of 5,046 gcell edges (with free tracks on all of them), and a small cha
 the partition's timing was enough to tip detailed routing there. Partition changes
 that alter its views should be judged at the top's detailed routing, not at the
 partition alone.
+
+A second trial kept the Q4 partition and capped the top's placement density at 50%
+in the spine's east part beside the middle channel (x 134 to 156 um, y 140 to 177 um)
+and at 30% in the channel's mouth (x 156 to 178 um, y 152 to 165 um), by soft
+placement blockages during global placement. The channel's mouth then routed (15
+violations after the first detailed routing, against 4,363), and the repairs on the
+routed top reached +10.9 ps of setup and +3.3 ps of hold at FF. The last routing after
+the port-register moves and the hold repair left 2,350 violations, now at the stream's
+pins on the east edge (x 250 um, y 154 to 164 um), so that trial was not taken either.
+The density caps are a lead for a later partition change, together with room for the
+stream's pins.
+

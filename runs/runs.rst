@@ -131,3 +131,13 @@ folder, one page per decision.
      - 0; top 4,973 after detailed routing
      - as Q3 (5,085 um2 placed, SRAMs included)
      - :doc:`q4_lock_margin_trial`
+   * - R1
+     - all six configurations
+     - sign-off, from a clean checkout
+     - +69.9 partition, +22.9 top *sign-off*
+     - 0
+     - +8.1 partition, +10.0 top *sign-off*
+     - 0
+     - 0
+     - 2,366 partition; 6,137 top's own
+     - :doc:`r1_release`

@@ -49,16 +49,48 @@ lta_quad_eco2,wire_length_um,98676.5
 lta_top,bench_cycles,4096
 lta_top,bench_drain_records_per_cycle,1
 lta_top,bench_lane_words_per_cycle,16
-lta_top,cell_area_um2,6138.14
+lta_top,cell_area_um2,6137.09
 lta_top,core_area_um2,81788.3
 lta_top,die_area_um2,83034.2
 lta_top,excepted_endpoints,356
 lta_top,exceptions,18
-lta_top,hold_slack_ns,0.009407
+lta_top,hold_slack_ns,0.009966
 lta_top,max_delays_ns,10.8889
 lta_top,period_ns,0.8889
-lta_top,power_mw,151.278
-lta_top,setup_slack_ns,0.015419
+lta_top,power_mw,150.977
+lta_top,setup_slack_ns,0.022893
 lta_top,synth_cells,17128
 lta_top,timed_endpoints,40472
-lta_top,wire_length_um,479276
+lta_top,wire_length_um,478008
+lta_top_eco1,bench_cycles,4096
+lta_top_eco1,bench_drain_records_per_cycle,1
+lta_top_eco1,bench_lane_words_per_cycle,16
+lta_top_eco1,cell_area_um2,6137.09
+lta_top_eco1,core_area_um2,81788.3
+lta_top_eco1,die_area_um2,83034.2
+lta_top_eco1,excepted_endpoints,356
+lta_top_eco1,exceptions,18
+lta_top_eco1,hold_slack_ns,0.009966
+lta_top_eco1,max_delays_ns,10.8889
+lta_top_eco1,period_ns,0.8889
+lta_top_eco1,power_mw,150.97
+lta_top_eco1,setup_slack_ns,0.022893
+lta_top_eco1,synth_cells,17128
+lta_top_eco1,timed_endpoints,40472
+lta_top_eco1,wire_length_um,478008
+lta_top_eco2,bench_cycles,4096
+lta_top_eco2,bench_drain_records_per_cycle,1
+lta_top_eco2,bench_lane_words_per_cycle,16
+lta_top_eco2,cell_area_um2,6137.09
+lta_top_eco2,core_area_um2,81788.3
+lta_top_eco2,die_area_um2,83034.2
+lta_top_eco2,excepted_endpoints,356
+lta_top_eco2,exceptions,18
+lta_top_eco2,hold_slack_ns,0.009966
+lta_top_eco2,max_delays_ns,10.8889
+lta_top_eco2,period_ns,0.8889
+lta_top_eco2,power_mw,151.007
+lta_top_eco2,setup_slack_ns,0.022893
+lta_top_eco2,synth_cells,17128
+lta_top_eco2,timed_endpoints,40472
+lta_top_eco2,wire_length_um,478008
