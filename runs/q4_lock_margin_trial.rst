@@ -56,6 +56,42 @@ violations after the first detailed routing, against 4,363), and the repairs on 
 routed top reached +10.9 ps of setup and +3.3 ps of hold at FF. The last routing after
 the port-register moves and the hold repair left 2,350 violations, now at the stream's
 pins on the east edge (x 250 um, y 154 to 164 um), so that trial was not taken either.
-The density caps are a lead for a later partition change, together with room for the
-stream's pins.
+A third trial added a 40% cap where the east channel meets the middle channel
+(x 236 to 261 um, y 140 to 177 um). Detailed routing then closed with no violation in
+every call, but the hold buffers on the capture FIFO's head registers (whose clock pins
+the port-register step had moved one buffer up) left setup at -38.5 ps. A fourth trial
+ran the repair on extracted routes once more after that step. It closed at the flow's
+own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow, top on the Q4 partition)
+     - Q4
+     - Caps at the spine and the channel's mouth
+     - All three caps
+     - All three caps, repair again
+   * - Router violations after the last routing
+     - 4,973
+     - 2,350
+     - 0
+     - 0
+   * - Final setup WNS, SS (ps)
+     - -253.5
+     - +8.2
+     - -38.5
+     - +14.2
+   * - Final hold WNS, FF (ps)
+     - -1.9
+     - +6.7
+     - +7.4
+     - +10.2
+
+Sign-off's slack, electrical, routing and clocks checks pass on the fourth trial's
+top (setup +20.7 ps, hold +9.9 ps); its other checks were not run.
+
+These changes (the three density caps, the second repair on extracted routes, and the
+95 ps placement margin of the partition) are not in the flow. The signed-off layouts of
+run R1 are built without them, and taking them means a new sign-off of all six
+configurations. They are the way to close the lock path's item.
 
