@@ -22,7 +22,7 @@ detailed_placement
 
 # Repair setup on the placed design
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 check_placement
 

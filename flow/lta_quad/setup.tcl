@@ -20,6 +20,11 @@ set setup_margin 10
 set hold_margin 15
 set routed_hold_margin 8
 
+# Repair setup at placement to a tenth of the period and a little more. The lock
+# path must keep that room for the late lock-rule change, and the placement's own
+# repair otherwise stops at the small margin above (52.5 ps on the lock path).
+set place_setup_margin 95
+
 # Clock skew within the partition
 set clock_skew 40
 

@@ -4,6 +4,19 @@ source flow/lta_top/setup.tcl
 read_db $build/2_floorplan.odb
 read_constraints func
 
+# Cap the density where the east column's middle channel meets the spine (50%), in the
+# channel's mouth (30%) and where the east channel joins it (40%). Filled to the global
+# density, these three places left the router thousands of violations on a partition
+# whose views moved by 10 ps.
+set block_db [ord::get_db_block]
+set density_caps {}
+foreach {x1 y1 x2 y2 density} {134 140 156 177 50 156 152 178 165 30 236 140 261 177 40} {
+    set blockage [odb::dbBlockage_create $block_db [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    $blockage setMaxDensity $density
+    $blockage setSoft
+    lappend density_caps $blockage
+}
+
 # Place once for the scan order, then stitch the chains
 global_placement -density $place_density
 source flow/common/scan_stitch.tcl
@@ -42,5 +55,10 @@ report_tns
 report_wns
 puts [format "report: placed, setup WNS %.1f ps, TNS %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
+# Drop the density caps, which the saved DEF can't hold, so that the stages after
+# placement and sign-off read the same layout
+foreach blockage $density_caps {
+    odb::dbBlockage_destroy $blockage
+}
 save_stage 3_place
 write_verilog $build/3_place.v

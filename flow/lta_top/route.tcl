@@ -109,6 +109,10 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 puts [format "report: hold repaired, setup WNS %.1f ps, hold WNS %.1f ps at slow and %.1f ps at fast" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner slow] [sta::worst_slack -min -corner fast]]
 
+# Repair setup again on the extracted wires, since the hold buffers and the moved port
+# registers cost setup on the FIFO's head paths
+source tools/hooks/route.tcl
+
 # Report the worst slew on the scan enable tree, which timing passes over
 unset_case_analysis [get_ports scan_en]
 set scan_slew 0.0
