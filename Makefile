@@ -28,11 +28,15 @@ RESETS_lta_top := rst_core_n rst_reg_n
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
 
-# The top sees the partition as a black box until the partition's views exist
+# The top is synthesized on the partition's slow view, so that view is a prerequisite.
+# QUAD_BLACKBOX=1 synthesizes it with the partition as a black box instead, before the
+# partition is laid out (CI). Testing for the view's file would race the partition's
+# build under make -j.
 QUAD_VIEWS := $(BUILD)/$(PARTITION)/views
-BLACKBOXES_lta_top = $(if $(wildcard $(QUAD_VIEWS)/$(PARTITION)_slow.lib),,$(PARTITION))
+QUAD_BLACKBOX ?=
+BLACKBOXES_lta_top = $(if $(QUAD_BLACKBOX),$(PARTITION))
 MACRO_LIBS_lta_quad = $(call macro_libs,lta_quad)
-MACRO_LIBS_lta_top = $(call macro_libs,lta_top) $(wildcard $(QUAD_VIEWS)/$(PARTITION)_slow.lib)
+MACRO_LIBS_lta_top = $(call macro_libs,lta_top) $(if $(QUAD_BLACKBOX),,$(QUAD_VIEWS)/$(PARTITION)_slow.lib)
 
 # The top's layout reads the partition's hand-off views
 QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
@@ -149,7 +153,7 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(TOP)
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def -j $(THREADS) --out $(CI_OUT)/$(PARTITION).early
-	$(MAKE) --no-print-directory synth-$(TOP)
+	$(MAKE) --no-print-directory synth-$(TOP) QUAD_BLACKBOX=1
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(THREADS) --out $(CI_OUT)/$(TOP).early
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=place
 	$(MAKE) --no-print-directory check-reset check-selftest
