@@ -9,8 +9,10 @@ estimate_parasitics -placement
 source flow/common/clock.tcl
 set ram_clocks [detach_sram_clocks clk_core]
 
-# Build the trees of both clocks, with the clock wires priced as on M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
+# Build the trees of both clocks, with the clock wires priced as on M5. BUFx4 stays out
+# of the tree: its stages of 60 ps or more made the merge queues' gated branches the
+# latest sinks, 7 ps past the insertion limit.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
     -sink_clustering_size 16 -sink_clustering_max_diameter 12 -max_skew $clock_skew -max_slew $clock_slew
 
 # Hang the SRAMs on the tree, and bring late gated branches forward
