@@ -144,7 +144,9 @@ so the late lock rule changes only those constants.
 
 The lock update (stage 3) is the one-cycle lock path. It and the aligner must
 keep at least 10% of the period (89 ps) of setup slack at placement, because
-the first late change lands on this path.
+the first late change lands on this path. The partition's placement therefore
+repairs setup to a 95 ps margin, which leaves 6 ps for legalization after the
+repair. The later stages repair to 10 ps.
 
 A frame is used only when its own marker matched at the lock offset. The
 fields and pattern of a frame whose marker was missed give no field change,
@@ -473,6 +475,33 @@ counts below use about half of them.
        scan outputs of the west column and the top's chains (12)
      - 227
 
+The middle channel's 227 signals turn into the spine at its east mouth, next
+to the spine's logic column, and the event stream turns again at the east
+edge. At the global placement density these places fill with logic, and the
+router was left with thousands of violations there once the partition's views
+moved by 10 ps. Placement therefore caps the density in three soft regions,
+which are removed before the placed layout is saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Density at most
+   * - Spine's logic column beside the middle channel
+     - 134 to 156
+     - 140 to 177
+     - 50%
+   * - Middle channel's mouth at the spine
+     - 156 to 178
+     - 152 to 165
+     - 30%
+   * - Middle channel's east end and the east edge channel, at the stream's pins
+     - 236 to 261
+     - 140 to 177
+     - 40%
+
 Clocking
 --------
 
@@ -498,6 +527,12 @@ The targets at the slow corner are below.
      - 80 ps
    * - Skew across the hierarchy
      - 100 ps
+
+The merge queues' 64 clock gates each drive 79 flops spread over
+the spine, so their branches are the deepest of the top and set its insertion
+delay. The top's tree is therefore built from ``BUFx6f``, ``BUFx8`` and
+``BUFx12`` only. With ``BUFx4`` allowed, each of its stages behind a gate took
+60 ps or more, and the latest sink arrived at 602 ps (run R2).
 
 ``clk_reg`` has its own small tree from the east edge to the register
 crossing, its synchronizers and the top's ``clk_reg`` scan chain.

@@ -91,7 +91,7 @@ Sign-off's slack, electrical, routing and clocks checks pass on the fourth trial
 top (setup +20.7 ps, hold +9.9 ps); its other checks were not run.
 
 These changes (the three density caps, the second repair on extracted routes, and the
-95 ps placement margin of the partition) are not in the flow. The signed-off layouts of
-run R1 are built without them, and taking them means a new sign-off of all six
-configurations. They are the way to close the lock path's item.
+95 ps placement margin of the partition) were not in the flow of run R1. They were taken
+into the flow for run R2, which also had to change the top's clock tree
+(:doc:`r2_lock_margin`).
 

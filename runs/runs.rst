@@ -141,3 +141,13 @@ folder, one page per decision.
      - 0
      - 2,366 partition; 6,137 top's own
      - :doc:`r1_release`
+   * - R2
+     - all six configurations, with the lock path's margin and the top's new tree
+     - sign-off, from a clean checkout
+     - +103.6 partition, +24.7 top *sign-off*
+     - 0
+     - +11.5 partition, +9.7 top *sign-off*
+     - 0
+     - 0
+     - 2,351 partition; 6,314 top's own
+     - :doc:`r2_lock_margin`
