@@ -26,8 +26,11 @@ Views
      - Outline, signal pins on their edges, supply pins on M9, and routing
        obstructions on M1 to M9
    * - Liberty
-     - Timing of ``lta_top`` at the slow corner (SS, 0.63 V, 100 C) and the
-       fast corner (FF, 0.77 V, 0 C), one file each
+     - Timing of ``lta_top`` at the slow corner (SS, 0.63 V, 100 C), the
+       typical corner and the fast corner (FF, 0.77 V, 0 C), one file each.
+       Each is written in a session with only its own corner loaded, because
+       with several corners loaded the fast view gets the slow clock-to-output
+       and hides hold misses above the block.
    * - Netlist
      - Verilog of ``lta_top`` and ``lta_quad`` after routing, with the scan
        chains stitched
