@@ -115,12 +115,12 @@ Results
      - 6,137
      - 6,314
 
-``.ci/run`` with an empty HOME then passed on a fresh clone of commit ``4ea16ee`` in
-18 minutes, with the top synthesized on a black box as before.
-
 Every target check passed except the partition's utilization, which stays open. All
 20 scan chains and both revisions' partition chains flush, the four-state reset check
 passes on RTL and on the final netlists, and every check failed on its bad input.
+
+``.ci/run`` with an empty HOME then passed on a fresh clone of commit ``4ea16ee`` in
+18 minutes, with the top synthesized on a black box as before.
 
 Notes from the reports that are not failures:
 
