@@ -183,7 +183,7 @@ signoff-checks: views-$(PARTITION) views-$(TOP)
 	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(FINAL_NETLISTS)"
 	$(if $(wildcard eco/eco.mk),$(foreach n,1 2,$(MAKE) --no-print-directory eco-check-scan-$(n) &&) true)
 	$(MAKE) --no-print-directory check-selftest
-	@echo "signoff-checks: every target check passed"
+	@echo "signoff-checks: every target check passed, but those listed open in signoff/pending"
 
 # Sign-off of every level, and of each late change where its rules are present.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.

@@ -398,8 +398,8 @@ rail pairs, so the core is 138.78 um tall.
 
 The utilization target is 46%, counting every placed standard cell (taps,
 port buffers, scan flops, clock tree and repair buffers included) and the
-four SRAMs over the core. This target is not met. The first partition layout
-run gives the figures below.
+four SRAMs over the core. This target is not met. Run R2 (``check-floorplan``
+on the routed partition of a clean build) gives the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -407,13 +407,13 @@ run gives the figures below.
    * - Item
      - Value
    * - Standard cells after routing
-     - 15,783 cells, 2,422 um2
+     - 15,186 cells, 2,413.4 um2
    * - History SRAMs, 16.72 um by 42 um
-     - 4, 2,809 um2
+     - 4, 2,809.0 um2
    * - Core
-     - 91.962 um by 138.78 um
+     - 91.962 um by 138.78 um, 12,762.5 um2
    * - Utilization of the routed partition
-     - 41.5%, against a target of 46%
+     - 40.92%, against a target of 46%
 
 The plan expected about 26,000 cells, which would have filled about 47% of
 this core. Synthesis gives half as many (section *Size* above), but the core
