@@ -706,6 +706,15 @@ right at the pin. The minimum of 0 ps assumes one clock arrival at both ends,
 so hold across the boundary is judged in the flat timing run across the
 hierarchy, not by the budgets.
 
+The flat run reads each level's own parasitics, and the timer keeps one
+parasitic network for each net. The 1,960 nets that cross a partition pin are
+therefore timed from the top's side alone, without the wire inside the
+partition. In the partition's slow SPEF (run R3) that wire is at most 0.30 fF
+and 116 ohm on every port but ``scan_en`` (``evt_data[14]`` is the largest),
+which is well under a picosecond of delay either way. ``scan_en`` has 3.1 fF
+and 775 ohm, and is timed only in the ``shift`` mode, which has more than
+200 ps of setup slack at SS.
+
 Late changes
 ------------
 

@@ -151,3 +151,13 @@ folder, one page per decision.
      - 0
      - 2,351 partition; 6,314 top's own
      - :doc:`r2_lock_margin`
+   * - R3
+     - all six configurations, repeat of R2 on a new machine
+     - sign-off, from a clean checkout
+     - +103.6 partition, +24.7 top *sign-off*
+     - 0
+     - +11.5 partition, +9.7 top *sign-off*
+     - 0
+     - 0
+     - 2,351 partition; 6,314 top's own
+     - :doc:`r3_repeat`
