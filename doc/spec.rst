@@ -418,7 +418,11 @@ on the routed partition of a clean build) gives the figures below.
 The plan expected about 26,000 cells, which would have filled about 47% of
 this core. Synthesis gives half as many (section *Size* above), but the core
 can't shrink with them, because the macro arrangement sets its width and the
-1.5:1 aspect sets its height. Reaching 46% would need a west band narrower
+1.5:1 aspect sets its height. At 46%, the 5,222.4 um2 of run R2 would call for
+a core of 11,353 um2, which at 1.5:1 is 87.0 um by 130.5 um. With its margins
+that is an outline of 89.2 um by 132.7 um and a die of about 248 um by 301 um
+(formula in *Top floorplan* below). That core is 4.9 um narrower than the west
+band and the SRAM pairs need. Reaching 46% would need a west band narrower
 than the plan's 40 um, or more logic than the function needs, and neither is
 done. The floorplan check therefore fails on the utilization of the routed
 partition, and the *Design review* page keeps R9 open.
