@@ -98,7 +98,7 @@ A row marked *open* has a run whose result misses its target.
        target, and reaching it would need a west band narrower than 40 um or
        more logic than the function needs.
      - Utilization check of the floorplan script on the routed partition.
-       The first partition layout run read 41.5%, and run R2 reads 40.9% (open).
+       The first partition layout run (Q1) read 40.9%, and run R2 reads 40.92% (open).
    * - R10
      - Entries 0 and 1 are stored and entry 2 is written, so the read of
        entry 0 and the write of entry 2 meet in the even bank, and the stream
