@@ -94,7 +94,7 @@ A row marked *open* has a run whose result misses its target.
      - The macro arrangement sets the core width and the 1.5:1 aspect its
        height, utilization is measured on the routed partition, and the
        top's die is built from the partition's outline. Synthesis gives about
-       12,600 cells instead of 26,000, so the partition now reads below the
+       12,500 cells instead of 26,000, so the partition now reads below the
        target, and reaching it would need a west band narrower than 40 um or
        more logic than the function needs.
      - Utilization check of the floorplan script on the routed partition.
@@ -121,7 +121,7 @@ A row marked *open* has a run whose result misses its target.
        timestamp and scan signals are counted.
      - minor
      - The channel counts are corrected in the plan.
-     - Top runs T1 and T2: the crowded middle channel was relieved by spreading the east ports over three channels, and the top routes with no violation
+     - Top runs T1 and T2: the crowded middle channel was relieved by spreading the east ports over three channels. Since Q4 the top routes with no violation only with three density caps at the middle channel (R2)
    * - A
      - A lane locks, steps through three tap settings and then drops lock.
        Records exist for the first two steps only, so the errors counted at
@@ -145,10 +145,9 @@ A row marked *open* has a run whose result misses its target.
        595 ps after the clock pin. Nothing says where the neighbour's clock
        arrives, so neither side can check the path.
      - serious
-     - Neighbouring registers share the latency of the top's port registers
-       at every corner. The SDC counts the budgets from the mean clock arrival
-       at the port registers, and the *Integration notes* page states
-       the requirement.
+     - Neighbouring registers share the mean latency of the top's registers
+       at every corner. The SDC counts the budgets from that mean clock
+       arrival, and the *Integration notes* page states the requirement.
      - Timing sign-off of ``lta_top`` at the slow and fast corners (run T2 and later)
    * - D
      - Near the end of training a lane's marker is corrupted while the lane

@@ -5,7 +5,7 @@ Integration notes
 partitions placed inside it. It takes the 16 lane words from the SerDes
 wrappers on its west edge and sends the event stream and the register port
 out of its east edge, with the core clock entering at the south-west corner.
-The die is planned at about 258 um by 318 um and is set from the routed
+The die is 261.954 um by 316.98 um (run R2) and is set from the routed
 partition, so take the final size from the LEF. This page tells you what you
 need to place the block in the chip. The behaviour at the ports is given in
 the *Interface* page.
@@ -109,9 +109,10 @@ stream (``evt_ready`` included) and 4 ns for the register port, as the
 Clock latency
 -------------
 
-The port budgets are counted from the mean clock arrival at the block's port
-registers, not from the clock pin. ``clk_core`` reaches those registers about
-595 ps after the pin at the slow corner. The chip must therefore clock its
+The port budgets are counted from the mean clock arrival at the top's
+registers, not from the clock pin. Sign-off of run R2 reads that arrival as
+554 ps at SS, 393 ps at TT and 301 ps at FF for ``clk_core``, and as 180 ps,
+126 ps and 96 ps for ``clk_reg``. The chip must therefore clock its
 own registers on the other side of the ``lane_`` and ``evt_`` ports with the
 same latency as that mean arrival, at every corner, and do the same for the
 ``reg_`` ports on ``clk_reg``. Any difference between the two latencies adds

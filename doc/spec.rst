@@ -225,7 +225,9 @@ Size
 ~~~~
 
 The plan estimated the partition at about 26,000 cells. Synthesis gives
-about half of that at every accepted ``OFFSETS_PER_CYCLE``.
+about half of that at every accepted ``OFFSETS_PER_CYCLE``, as the sizing run
+(S1) below shows. The partition of run R2 synthesizes to 12,524 cells, 3,333
+of them registers.
 
 .. list-table::
    :header-rows: 1
@@ -258,8 +260,9 @@ planned size.
 Top
 ---
 
-The top's own logic was planned at about 14,000 cells and synthesizes to
-14,435 cells, 9,116 of them registers. It is made of the units below.
+The top's own logic was planned at about 14,000 cells. It synthesized to
+14,435 cells in the first sizing run (S1), and synthesizes to 17,391 cells,
+9,270 of them registers, in run R2. It is made of the units below.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +423,7 @@ this core. Synthesis gives half as many (section *Size* above), but the core
 can't shrink with them, because the macro arrangement sets its width and the
 1.5:1 aspect sets its height. At 46%, the 5,222.4 um2 of run R2 would call for
 a core of 11,353 um2, which at 1.5:1 is 87.0 um by 130.5 um. With its margins
-that is an outline of 89.2 um by 132.7 um and a die of about 248 um by 301 um
+that is an outline of 89.2 um by 132.7 um and a die of about 252 um by 301 um
 (formula in *Top floorplan* below). That core is 4.9 um narrower than the west
 band and the SRAM pairs need. Reaching 46% would need a west band narrower
 than the plan's 40 um, or more logic than the function needs, and neither is
@@ -442,12 +445,13 @@ The spine holds one capture SRAM above and one below the middle, standing
 upright against one side of the spine with its pin edge toward the spine's
 logic column. The FIFO's write and read registers sit in that column, with
 the timestamp, the event merge and the register decode near its middle. The
-spine is 46 um wide: 16.72 um for the SRAM, a 9 um pin aisle, and a 20 um
+spine is 50 um wide: 16.72 um for the SRAM, a 9 um pin aisle, and a 24 um
 logic column.
 
-With a partition outline of W by H, the die is 2 x 12 + 2 W + 46 um wide and
-3 x 12 + 2 H um tall. The 94.122 um by 140.94 um outline gives a die of about
-258 um by 318 um. The die is built from the routed partition's outline, never
+With a partition outline of W by H and channels of 11.88 um, the die is
+2 x 11.88 + 2 W + 50 um wide and 3 x 11.88 + 2 H um tall, rounded to the site
+and rail grids. The 94.122 um by 140.94 um outline gives a die of 261.954 um
+by 316.98 um. The die is built from the routed partition's outline, never
 from its core.
 
 Lanes 8 to 15, the timestamp for the west column, the reset of the west
@@ -535,8 +539,8 @@ The targets at the slow corner are below.
 The merge queues' 64 clock gates each drive 79 flops spread over
 the spine, so their branches are the deepest of the top and set its insertion
 delay. The top's tree is therefore built from ``BUFx6f``, ``BUFx8`` and
-``BUFx12`` only. With ``BUFx4`` allowed, each of its stages behind a gate took
-60 ps or more, and the latest sink arrived at 602 ps (run R2).
+``BUFx12`` only. With ``BUFx4`` allowed, its ``BUFx4`` stages behind a gate
+took 48 to 66 ps each, and the latest sink arrived at 602 ps (run R2).
 
 ``clk_reg`` has its own small tree from the east edge to the register
 crossing, its synchronizers and the top's ``clk_reg`` scan chain.
@@ -552,7 +556,8 @@ rail. The SRAMs' supply pins connect to the grid of their level.
 The M8 and M9 straps are 2 um wide, the widest that the kit's rules allow, and
 each rail has one every 10 um on both layers. M8 and M9 have 0.4 ohm a square,
 so the mesh must be dense. A sparser mesh of 1.6 um straps every 25 um left the
-top at 2.2% (run T4). Each bump lands on a 16 um pad over one M9 strap of its
+top at 4.15% with feed points on the straps, and at 2.53% on VSS with the pads
+below (runs T3 and T4). Each bump lands on a 16 um pad over one M9 strap of its
 rail, and the analysis feeds the strap along the pad's length.
 
 .. list-table::
@@ -640,7 +645,7 @@ cells. The SRAM inputs need 50 ps of hold at every corner, which takes the
 hold buffers counted in the floorplan.
 
 The top's port budgets are the locked limits. Each is counted from the mean
-clock arrival at the top's port registers.
+clock arrival at the top's registers of the port's clock.
 
 .. list-table::
    :header-rows: 1
@@ -664,7 +669,7 @@ clock arrival at the top's port registers.
 
 Every port is driven by a ``BUFx2`` and loaded with 10 fF. The budgets assume
 that the chip's registers on the other side of these ports are clocked with
-the same latency as the mean arrival at the top's port registers, at every
+the same latency as the mean arrival at the top's registers, at every
 corner. This is a requirement on the chip. Any difference between the two
 latencies adds to or takes from the budget one for one. The *Integration
 notes* page repeats this for the chip team.
@@ -716,8 +721,8 @@ therefore timed from the top's side alone, without the wire inside the
 partition. In the partition's slow SPEF (run R3) that wire is at most 0.30 fF
 and 116 ohm on every port but ``scan_en`` (``evt_data[14]`` is the largest),
 which is well under a picosecond of delay either way. ``scan_en`` has 3.1 fF
-and 775 ohm, and is timed only in the ``shift`` mode, which has more than
-200 ps of setup slack at SS.
+and 775 ohm, and it is held by case analysis in both modes, so no timed path
+starts at it.
 
 Late changes
 ------------

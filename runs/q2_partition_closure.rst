@@ -40,6 +40,10 @@ Changes from Q1:
      - 40.9%
      - 41.1%
 
+The whole sign-off of this layout in Q3 read +36.6 ps of setup and +16.2 ps of hold,
+against the +53.8 ps and +15.0 ps above. The reports behind both were not kept, so the
+cause of the difference is not known.
+
 Sign-off's DRC and LVS pass on Q2 (0 markers beyond the 11 rules that stock blocks also
 break, 0 opens or shorts). The lock path keeps 52.5 ps at placement, less than the 10%
 of the period (88.9 ps) that the plan asks for. Its worst path runs from the lock

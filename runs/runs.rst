@@ -39,7 +39,7 @@ folder, one page per decision.
      - -13.0 at FF *flow*
      - 0
      - 0
-     - 2,410
+     - 2,410 (with taps, as its utilization gives)
      - :doc:`q1_first_partition`
    * - Q2
      - ``lta_quad``
