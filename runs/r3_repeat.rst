@@ -47,6 +47,14 @@ figures, which name R2, hold for this commit too.
 
 ``.ci/run`` with an empty HOME passed on a fresh clone of the same commit in 12 minutes.
 
+The top's global route, read from the route log of this build, has no gcell edge over
+its physical tracks, but 2,866 edges over the capacity that the 25% layer adjustment
+leaves, by 3,698 tracks in all (2,755 edges and 3,808 tracks after the repair on global
+routes). Of the 1,305 congestion markers, 924 lie between x = 140 and 180 um and y = 140
+and 180 um, where the spine meets the middle channel and the density caps stand. The
+partition's global route has none. Detailed routing of the top still ends with no
+violation.
+
 What stays open or unchecked:
 
 * The partition's utilization (40.92% against 46%) stays open in ``signoff/pending``.

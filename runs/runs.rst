@@ -4,7 +4,9 @@ Runs
 One row per layout or sign-off run that decided something. Slack is at the slow
 corner (SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty) unless a column says
 otherwise, and hold is the worse of SS and FF. Figures from the flow's own reports are
-marked *flow*, figures from the sign-off command *sign-off*. Area is the placed
+marked *flow*, figures from the sign-off command *sign-off*. Overflow counts tracks
+beyond a gcell edge's physical capacity. The top's global routes since Q4 also use part
+of the 25% of tracks that the layer adjustment keeps in reserve (see R3). Area is the placed
 standard-cell area without fill, taps and SRAMs. Records of the runs are in this
 folder, one page per decision.
 
