@@ -19,13 +19,14 @@ QUAD_CHAINS ?= $(call chain_file,lta_quad)
 TOP_CHAINS ?= $(call chain_file,lta_top)
 FLOORPLAN_CHAINS ?= $(call chain_file,$(BLOCK))
 
-# Final netlists and parasitics of both levels from the hand-off views; {role} is slow or fast
+# Final netlists and parasitics of both levels from the hand-off views; {role} is slow, typical or fast
 QUAD_NETLIST ?= $(BUILD)/lta_quad/views/lta_quad.v
 TOP_NETLIST ?= $(BUILD)/lta_top/views/lta_top.v
 QUAD_SPEF ?= $(BUILD)/lta_quad/views/lta_quad_{role}.spef
 TOP_SPEF ?= $(BUILD)/lta_top/views/lta_top_{role}.spef
 TOP_SDC ?= constraints/lta_top.{mode}.sdc
 CORNERS ?= SS FF
+CLOCK_CORNERS ?= SS TT FF
 SLVT_QUAD ?= $(BUILD)/lta_quad/6_final.def
 SLVT_TOP ?= $(BUILD)/lta_top/6_final.def
 
@@ -49,7 +50,7 @@ check-slvt:
 check-clock:
 	$(PYTHON) scripts/check_clock.py --quad-netlist $(QUAD_NETLIST) --top-netlist $(TOP_NETLIST) \
 	    --quad-spef '$(QUAD_SPEF)' --top-spef '$(TOP_SPEF)' --sdc $(subst {mode},func,$(TOP_SDC)) \
-	    --corners $(CORNERS) --work $(CHECKS)/clock
+	    --corners $(CLOCK_CORNERS) --work $(CHECKS)/clock
 
 check-flat:
 	$(PYTHON) scripts/check_flat.py --quad-netlist $(QUAD_NETLIST) --top-netlist $(TOP_NETLIST) \
