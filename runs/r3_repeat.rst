@@ -55,6 +55,29 @@ and 180 um, where the spine meets the middle channel and the density caps stand.
 partition's global route has none. Detailed routing of the top still ends with no
 violation.
 
+The clock check then gained the typical corner (commit ``fd40631``), and was run on a
+build equal to R3's. Skew stays within its targets at every corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Skew in a partition (ps)
+     - Skew in all (ps)
+     - Latest sink (ps)
+   * - SS
+     - 37.2
+     - 63.9
+     - 567.8
+   * - TT
+     - 31.7
+     - 43.2
+     - 402.7
+   * - FF
+     - 29.6
+     - 35.5
+     - 311.5
+
 What stays open or unchecked:
 
 * The partition's utilization (40.92% against 46%) stays open in ``signoff/pending``.
