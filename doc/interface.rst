@@ -673,7 +673,7 @@ are registered on both sides.
      - Local lanes 0 to 3, as at the top
    * - ``ts_value``
      - in
-     - 48
+     - 24
      - Timestamp of the lane word at the partition's ports in this cycle
    * - ``evt_valid``, ``evt_data``
      - out

@@ -33,7 +33,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
 diff -ruN a/doc/spec.rst b/doc/spec.rst
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
-@@ -181,8 +181,7 @@
+@@ -183,8 +183,7 @@
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
     * - Changes to another active value
@@ -43,7 +43,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
     * - Stays active
-@@ -680,7 +679,8 @@
+@@ -804,7 +803,8 @@
  existing clock leaves and scan chains. Each change has an RTL patch in
  ``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
  the changed layout against the patched RTL, and its own sign-off run at both
@@ -53,7 +53,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  .. list-table::
     :header-rows: 1
-@@ -710,6 +710,8 @@
+@@ -834,6 +834,8 @@
  The self-checking testbench is written from the Interface page and checks the
  top against its own reference model. The lane-level bench of ``lta_quad``
  covers the search bound above at 8, 16 and 32 offsets under both lock rules.
@@ -86,7 +86,7 @@ diff -ruN a/rtl/lta_pair_checker.v b/rtl/lta_pair_checker.v
 diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
 --- a/rtl/lta_quad.v
 +++ b/rtl/lta_quad.v
-@@ -61,6 +61,7 @@
+@@ -59,6 +59,7 @@
      wire [3:0]   early_release;
      wire [3:0]   no_hold;
      wire [3:0]   timeout;
@@ -94,7 +94,7 @@ diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
      wire [23:0]  timeout_cycles;
      wire [27:0]  lane_flags;
      wire [87:0]  lane_states;
-@@ -116,7 +117,8 @@
+@@ -114,7 +115,8 @@
                  .coefficient_status ({accepted_status[8*lane+9:8*lane+8], accepted_status[8*lane+1:8*lane]}),
                  .early_release      (early_release[lane+1:lane]),
                  .no_hold            (no_hold[lane+1:lane]),
@@ -104,7 +104,7 @@ diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
              );
          end
      endgenerate
-@@ -134,6 +136,7 @@
+@@ -132,6 +134,7 @@
          .rs_ack         (rs_ack),
          .rs_rdata       (rs_rdata),
          .lane_flags     (lane_flags),
@@ -283,7 +283,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
 --- a/tb/lta_top_tb.sv
 +++ b/tb/lta_top_tb.sv
-@@ -943,6 +943,86 @@
+@@ -944,6 +944,86 @@
    endtask
  
    //--------------------------------------------------------------------------------------------------------------
@@ -370,11 +370,11 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    // History records through the register port
  
    task automatic read_entry(int l, int entry, output bit [63:0] record);
-@@ -1699,6 +1779,7 @@
+@@ -1751,6 +1831,7 @@
        "lock": test_lock();
        "fields": test_fields();
        "handshake": test_handshake();
 +      "premature": test_premature();
        "history": test_history();
+       "timestamp": test_timestamp();
        "stream": test_stream();
-       "core_reset": test_core_reset();

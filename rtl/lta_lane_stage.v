@@ -4,18 +4,19 @@ module lta_lane_stage (
     input  wire          reset_n,
     input  wire [15:0]   lane_valid,
     input  wire [1023:0] lane_data,
-    input  wire [47:0]   timestamp,
+    // Records keep only the low 24 timestamp bits, so only those are staged.
+    input  wire [23:0]   timestamp,
     output wire [15:0]   stage_valid,
     output wire [1023:0] stage_data,
-    output wire [191:0]  stage_timestamp
+    output wire [95:0]   stage_timestamp
 );
 
     reg [15:0]   valid_1;
     reg [1023:0] data_1;
-    reg [47:0]   timestamp_1;
+    reg [23:0]   timestamp_1;
     reg [15:0]   valid_2;
     reg [1023:0] data_2;
-    reg [191:0]  timestamp_2;
+    reg [95:0]   timestamp_2;
 
     // Drop lane words during reset
     always @(posedge clk) begin
@@ -37,10 +38,10 @@ module lta_lane_stage (
     // Second stage, with its own timestamp copy for each partition
     always @(posedge clk) begin
         data_2 <= data_1;
-        timestamp_2[47:0] <= timestamp_1;
-        timestamp_2[95:48] <= timestamp_1;
-        timestamp_2[143:96] <= timestamp_1;
-        timestamp_2[191:144] <= timestamp_1;
+        timestamp_2[23:0] <= timestamp_1;
+        timestamp_2[47:24] <= timestamp_1;
+        timestamp_2[71:48] <= timestamp_1;
+        timestamp_2[95:72] <= timestamp_1;
     end
 
     assign stage_valid = valid_2;

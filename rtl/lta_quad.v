@@ -6,10 +6,8 @@ module lta_quad #(
     input  wire         rst_core_n,
     input  wire [3:0]   lane_valid,
     input  wire [255:0] lane_data,
-    // verilator lint_off UNUSEDSIGNAL
-    // Records keep only the low 24 timestamp bits.
-    input  wire [47:0]  ts_value,
-    // verilator lint_on UNUSEDSIGNAL
+    // Records keep only the low 24 timestamp bits, so only those are sent.
+    input  wire [23:0]  ts_value,
     output wire [3:0]   evt_valid,
     output wire [127:0] evt_data,
     input  wire         rs_req,
@@ -41,7 +39,7 @@ module lta_quad #(
     reg [23:0] stage1_time;
 
     always @(posedge clk_core) begin
-        stage1_time <= ts_value[23:0];
+        stage1_time <= ts_value;
     end
 
     // Lanes

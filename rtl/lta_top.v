@@ -58,14 +58,14 @@ module lta_top (
     // Stage lane words and timestamps to the partitions
     wire [15:0]   stage_valid;
     wire [1023:0] stage_data;
-    wire [191:0]  stage_timestamp;
+    wire [95:0]   stage_timestamp;
 
     lta_lane_stage u_lane_stage (
         .clk             (clk_core),
         .reset_n         (core_reset_n),
         .lane_valid      (lane_valid),
         .lane_data       (lane_data),
-        .timestamp       (timestamp),
+        .timestamp       (timestamp[23:0]),
         .stage_valid     (stage_valid),
         .stage_data      (stage_data),
         .stage_timestamp (stage_timestamp)
@@ -86,7 +86,7 @@ module lta_top (
         .rst_core_n (quad_reset_n[0]),
         .lane_valid (stage_valid[3:0]),
         .lane_data  (stage_data[255:0]),
-        .ts_value   (stage_timestamp[47:0]),
+        .ts_value   (stage_timestamp[23:0]),
         .evt_valid  (quad_event_valid[3:0]),
         .evt_data   (quad_event_data[127:0]),
         .rs_req     (rs_req[0]),
@@ -105,7 +105,7 @@ module lta_top (
         .rst_core_n (quad_reset_n[1]),
         .lane_valid (stage_valid[7:4]),
         .lane_data  (stage_data[511:256]),
-        .ts_value   (stage_timestamp[95:48]),
+        .ts_value   (stage_timestamp[47:24]),
         .evt_valid  (quad_event_valid[7:4]),
         .evt_data   (quad_event_data[255:128]),
         .rs_req     (rs_req[1]),
@@ -124,7 +124,7 @@ module lta_top (
         .rst_core_n (quad_reset_n[2]),
         .lane_valid (stage_valid[11:8]),
         .lane_data  (stage_data[767:512]),
-        .ts_value   (stage_timestamp[143:96]),
+        .ts_value   (stage_timestamp[71:48]),
         .evt_valid  (quad_event_valid[11:8]),
         .evt_data   (quad_event_data[383:256]),
         .rs_req     (rs_req[2]),
@@ -143,7 +143,7 @@ module lta_top (
         .rst_core_n (quad_reset_n[3]),
         .lane_valid (stage_valid[15:12]),
         .lane_data  (stage_data[1023:768]),
-        .ts_value   (stage_timestamp[191:144]),
+        .ts_value   (stage_timestamp[95:72]),
         .evt_valid  (quad_event_valid[15:12]),
         .evt_data   (quad_event_data[511:384]),
         .rs_req     (rs_req[3]),
