@@ -254,8 +254,8 @@ to runs of 4, 8 and 16, and neighbouring offsets share these terms. Searching
 all 32 offsets in one group therefore costs only 285 cells more than
 searching 8 offsets in four groups.
 The parameter stays at 32, which gives the shortest lock and the size nearest
-the plan. The sign-off limits keep their ceiling of 52,000 cells, twice the
-planned size.
+the plan. The sign-off limits set the partition's ceiling at 25,000 cells,
+twice the corrected size of about 12,500.
 
 Top
 ---
@@ -272,8 +272,8 @@ The top's own logic was planned at about 14,000 cells. It synthesized to
      - Work
    * - Lane stage
      - ``lta_lane_stage``
-     - Stages all 16 lane words and valids through two registers, and the
-       timestamp through the same two stages to every partition
+     - Stages all 16 lane words and valids through two registers, and
+       timestamp bits 23:0 through the same two stages to every partition
    * - Timestamp
      - ``lta_timestamp``
      - Free-running 48-bit count of ``clk_core`` cycles
@@ -303,6 +303,17 @@ A lane word at the top's ``lane_`` ports reaches its partition two cycles
 later and leaves it as an event eight cycles after it was at the top's ports,
 on every lane. The merge takes the timestamp of each event from this fixed
 latency.
+
+A partition keeps only timestamp bits 23:0, in its history records, so its
+``ts_value`` port is 24 bits wide and the lane stage carries only those bits.
+The top keeps the whole 48-bit count for the events, which the merge tags
+from the count itself. The first plan sent all 48 bits, and bits 47:24 cost
+120 flops (24 in the first stage and 24 in each partition's copy) and 96
+wires that nothing read, half of them in the west column's channels. The
+*timestamp* run of the top-level bench idles to just before bits 23:0 wrap
+and then records tap steps on every lane across the wrap, so it sees record
+bit 63 set before the wrap and cleared after it, while the events'
+timestamps go on past 2^24.
 
 The capture FIFO stores even entries in one capture SRAM and odd entries in
 the other, and a write has priority over a read in its bank. Behind the banks
@@ -361,24 +372,20 @@ Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 The partition is a rectangle 1.5 times as tall as it is wide, routed on M1 to
-M6. Its core is 91.962 um by 138.78 um inside a 94.122 um by 140.94 um
-outline.
+M6. Its core is 85.86 um by 129.6 um (1,590 sites by 240 rows) inside an
+88.02 um by 131.76 um outline, with a 1.08 um margin on every side.
 
 Lanes enter on the west edge, with local lanes 0 and 1 in the south half and
-lanes 2 and 3 in the north half. The west 40.5 um of the core, at full
-height, is kept free of macros for the marker search and aligner, whose wide
-windows make this area wire-bound.
-
-The four history SRAMs stand in the east part, two against the south edge and
-two against the north edge, back to back. Each SRAM has all its pins on one
-of its 42 um sides, and each pin edge needs 9 um in front of it. In each pair
-the western SRAM is in R0 with its pins facing west to the lane logic, and the
-eastern one is mirrored (MY) with its pins facing east. From x = 40.5 um the
-pair with its two aisles takes 9 + 16.72 + 16.72 + 9 = 51.44 um and reaches
-the core's east edge, so the eastern aisle is the east strip. The band
-between the south and north SRAMs is 138.78 - 2 x 42 = 54.8 um tall and holds
-the decoders, PRBS checkers, pair checkers and record logic. The event and
-register-slice registers sit in that band and in the east strip.
+lanes 2 and 3 in the north half. A west band at full height is kept free of
+macros for the marker search, lock and aligner. The four history SRAMs stand
+in the east part, two against the south edge and two against the north edge,
+back to back. Each SRAM is 16.72 um by 42 um with its 139 signal pins on M4
+along one 42 um side. In each pair the western SRAM is in R0 with its pins
+facing west to the lane logic, and the eastern one is mirrored (MY) with its
+pins facing east, where the eastern pin aisle is also the east strip. The
+middle band between the south and north pairs holds the decoders, PRBS
+checkers, pair checkers and record logic, and the event and register-slice
+registers sit in the middle band and the east strip.
 
 .. list-table::
    :header-rows: 1
@@ -393,42 +400,79 @@ register-slice registers sit in that band and in the east strip.
    * - South-west corner
      - ``clk_core``
 
-The macro arrangement sets the core width. The west band and the SRAM pairs
-with their aisles need 40.5 + 51.44 = 91.94 um, which is 91.962 um on the
-0.054 um site grid, and a 1.08 um margin on each side gives the outline
-width. The outline is 1.5 times as tall as it is wide, rounded down to whole
-rail pairs, so the core is 138.78 um tall.
-
 The utilization target is 46%, counting every placed standard cell (taps,
 port buffers, scan flops, clock tree and repair buffers included) and the
-four SRAMs over the core. This target is not met. Run R2 (``check-floorplan``
-on the routed partition of a clean build) gives the figures below.
+four SRAMs over the core, measured on the routed partition. The outline
+follows from it. Run R3, on the first plan's floorplan, routed 2,413.4 um2 of
+cells and 2,809.0 um2 of SRAMs, 5,222.4 um2 in all, so the core may be at
+most 5,222.4 / 0.46 = 11,353 um2, which at 1.5:1 is 87.0 um by 130.5 um. The
+core is taken a little smaller, 85.86 um by 129.6 um or 11,127.5 um2, so that
+the routed partition stays between 46% and 48% while its cell area moves
+between 2,310 um2 and 2,532 um2 (R3's area gives 46.9%). The widths inside
+the core are derived below from what R3 placed and routed in each region
+(``scripts/floorplan_regions.py`` on R3's routed DEF, which gives the cell
+area of each column and each region's routed wire as a share of its
+preferred-direction tracks).
+
+Each pin aisle must let the SRAM's 139 signal pins escape. In the worst case
+every one of them turns north or south in the aisle, on M3 (27.8 tracks per
+um) or M5 (20.8 tracks per um, less 7% for the power straps). With the 25%
+that global routing keeps in reserve that is 0.75 x (27.8 + 0.93 x 20.8) =
+35.4 tracks per um, so 139 pins need 139 / 35.4 = 3.9 um. Each aisle is
+4.32 um (80 sites), which gives 153 tracks. In R3 the 9 um aisles carried far
+less than this worst case, about 20 tracks of vertical wire beside each SRAM
+on average, because most SRAM nets leave straight along M4 and M6 or over the
+SRAM on M5 and M6, which it does not block.
+
+The west band holds the lane logic. R3 placed 1,248 um2 of cells in its
+40.5 um band, a density of 22%, and routed wire used at most 12.7% of any
+layer's tracks there (M2, beside the middle band) and at most 5.5% beside
+the SRAMs. The band is not wire-bound at this size, and at the placement
+density of 0.55 the lane logic would fit in 1,248 / (0.55 x 129.6) = 17.5 um.
+The band therefore takes the width that the SRAM pairs leave:
+85.86 - 2 x 16.72 - 2 x 4.32 = 43.78 um, which is 43.74 um on the site grid,
+and the east aisle comes out at 4.36 um. The spare width lowers the density
+of the wire-heavy search and aligner logic.
+
+The middle band is what the pairs leave between them: 129.6 - 2 x 42 um, or
+45.55 um between the SRAM rows on the M4 track grid, by 33.44 um. R3 placed
+637 um2 of cells under the pairs' columns, which would fill 42% of the new
+middle band, and its wire there used at most 22.1% of any layer's tracks
+(M4). The east strip is the eastern pin aisle, 4.36 um by 129.6 um, and R3
+placed 106 um2 of cells in its 9 um strip, 19% of the new strip.
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - Value
-   * - Standard cells after routing
-     - 15,186 cells, 2,413.4 um2
-   * - History SRAMs, 16.72 um by 42 um
-     - 4, 2,809.0 um2
-   * - Core
-     - 91.962 um by 138.78 um, 12,762.5 um2
-   * - Utilization of the routed partition
-     - 40.92%, against a target of 46%
+   * - Region
+     - Width (um)
+     - R3's cells (um2)
+     - Derived from
+   * - West band
+     - 43.74
+     - 1,248.0
+     - What the core leaves after the SRAM pairs (at least 17.5)
+   * - West pin aisles
+     - 4.32
+     - 360.4 (in 9 um)
+     - 139 pins on 35.4 tracks per um
+   * - SRAM pairs
+     - 2 x 16.72
+     - none under the SRAMs
+     - SRAM size
+   * - East strip and pin aisles
+     - 4.36
+     - 106.0 (in 9 um)
+     - 139 pins on 35.4 tracks per um
+   * - Middle band, between the pairs
+     - 33.44 by 45.55 tall
+     - 637.1 (in 54.8 um of height)
+     - Core height less two SRAMs
 
-The plan expected about 26,000 cells, which would have filled about 47% of
-this core. Synthesis gives half as many (section *Size* above), but the core
-can't shrink with them, because the macro arrangement sets its width and the
-1.5:1 aspect sets its height. At 46%, the 5,222.4 um2 of run R2 would call for
-a core of 11,353 um2, which at 1.5:1 is 87.0 um by 130.5 um. With its margins
-that is an outline of 89.2 um by 132.7 um and a die of about 252 um by 301 um
-(formula in *Top floorplan* below). That core is 4.9 um narrower than the west
-band and the SRAM pairs need. Reaching 46% would need a west band narrower
-than the plan's 40 um, or more logic than the function needs, and neither is
-done. The floorplan check therefore fails on the utilization of the routed
-partition, and the *Design review* page keeps R9 open.
+The first plan kept a 40.5 um band and 9 um aisles, sized for the 26,000
+cells first estimated. With the corrected 12,500 cells that floorplan routed
+at 40.92%, and those two widths were the only reason the core could not
+shrink. Run A1 (*Runs*) is the first layout on this floorplan.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -450,18 +494,23 @@ logic column.
 
 With a partition outline of W by H and channels of 11.88 um, the die is
 2 x 11.88 + 2 W + 50 um wide and 3 x 11.88 + 2 H um tall, rounded to the site
-and rail grids. The 94.122 um by 140.94 um outline gives a die of 261.954 um
-by 316.98 um. The die is built from the routed partition's outline, never
-from its core.
+and rail grids. The 88.02 um by 131.76 um outline gives a die of 249.75 um by
+298.62 um, or 74,580 um2. The die is built from the routed partition's
+outline, never from its core.
 
 Lanes 8 to 15, the timestamp for the west column, the reset of the west
 column and the scan signals bound for the spine and the east column all cross
 the west column in its three horizontal channels. The second lane stage in
 the spine then drives the east column's west edges directly. Events and
-register slices of the east column return to the spine through its edge
-channels, and the stream and register port reach the east edge through its
-middle channel. A 12 um channel has 250 M4 tracks and 187 M6 tracks, so the
-counts below use about half of them.
+register slices of the east column return to the spine through its channels.
+A partition's events leave its east edge at the height of their lane and its
+register slice in the middle of that edge, so the router takes the south
+partition's lanes 2 and 3 and the north partition's lanes 0 and 1 through the
+middle channel, and each register slice through whichever channel is nearer.
+The stream reaches the east edge through the middle channel, beside the
+capture FIFO, whose head logic takes ``evt_ready`` without a register. The
+register port leaves through the south channel and the scan outputs through
+the north channel. A 12 um channel has 250 M4 tracks and 187 M6 tracks.
 
 .. list-table::
    :header-rows: 1
@@ -470,25 +519,32 @@ counts below use about half of them.
      - Signals
      - Count
    * - West column, three channels
-     - Lanes 8 to 15 (8 x 65), timestamp for two partitions (2 x 48), scan
+     - Lanes 8 to 15 (8 x 65), timestamp for two partitions (2 x 24), scan
        inputs of the east column and the top's chains (8 + 4), ``scan_en``,
        partition resets (2)
-     - 631, about 210 a channel
-   * - East column, south and north edge channels
-     - Events and register slice of one partition each (4 + 128 + 1 + 32 +
-       46)
-     - 211 each
+     - 583, about 194 a channel
+   * - East column, south channel
+     - Lanes 0 and 1 of the south partition (2 x 34), register port (83),
+       ``clk_reg`` and ``rst_reg_n``, and at most one register slice (79)
+     - 153 to 232
    * - East column, middle channel
-     - Event stream (130), register port (83), ``clk_reg`` and ``rst_reg_n``,
-       scan outputs of the west column and the top's chains (12)
-     - 227
+     - Lanes 2 and 3 of the south partition and 0 and 1 of the north one
+       (4 x 34), event stream (130), and up to two register slices (2 x 79)
+     - 266 to 424
+   * - East column, north channel
+     - Lanes 2 and 3 of the north partition (2 x 34), scan outputs (20), and
+       at most one register slice (79)
+     - 88 to 167
 
-The middle channel's 227 signals turn into the spine at its east mouth, next
-to the spine's logic column, and the event stream turns again at the east
-edge. At the global placement density these places fill with logic, and the
-router was left with thousands of violations there once the partition's views
-moved by 10 ps. Placement therefore caps the density in three soft regions,
-which are removed before the placed layout is saved.
+The middle channel's signals turn into the spine at its east mouth, next to
+the spine's logic column, and the event stream turns again at the east edge.
+At the global placement density these places fill with logic, and on the
+first plan's floorplan the router was left with thousands of violations there
+once the partition's views moved by 10 ps. Placement therefore caps the
+density in three soft regions, placed from the partitions' outline and
+removed before the placed layout is saved. In the table, x\ :sub:`s` is the
+spine's east side, y\ :sub:`m` and y\ :sub:`n` are the middle channel's south
+and north sides, and x\ :sub:`d` is the die's east edge.
 
 .. list-table::
    :header-rows: 1
@@ -498,17 +554,32 @@ which are removed before the placed layout is saved.
      - y (um)
      - Density at most
    * - Spine's logic column beside the middle channel
-     - 134 to 156
-     - 140 to 177
+     - x\ :sub:`s` - 22 to x\ :sub:`s`
+     - y\ :sub:`m` - 13 to y\ :sub:`n` + 12
      - 50%
    * - Middle channel's mouth at the spine
-     - 156 to 178
-     - 152 to 165
+     - x\ :sub:`s` to x\ :sub:`s` + 22
+     - y\ :sub:`m` - 1 to y\ :sub:`n`
      - 30%
    * - Middle channel's east end and the east edge channel, at the stream's pins
-     - 236 to 261
-     - 140 to 177
+     - x\ :sub:`d` - 26 to x\ :sub:`d` - 1
+     - y\ :sub:`m` - 13 to y\ :sub:`n` + 12
      - 40%
+
+Global routing keeps a quarter of each layer's tracks in reserve for the
+detailed router. The top's global route has no gcell edge over its physical
+tracks, but it uses part of that reserve in the middle channel and at its
+mouth. Run A1 brought that use from 2,866 gcell edges and 3,698 tracks (R3)
+to 2,314 edges and 2,531 tracks. The timestamp wires that left the west
+column's channels never ran in these places, and the drop was not traced to
+one cause. Two other
+arrangements were tried at global route (*Runs*, A1 record): the stream
+through the north channel all but emptied the reserve use (237 edges), but
+put 240 um of route between ``evt_ready`` and the FIFO's head logic and
+missed setup by 42 ps, and the register slices at the north end of the
+partitions' east edges with a 55 um spine quadrupled it (6,357 edges),
+because the south partition's slice then ran the whole length of the middle
+channel.
 
 Clocking
 --------

@@ -12,9 +12,9 @@ import scan_chains
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.02
 UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 2.0
-WEST_KEEPOUT_UM = 40.0
-PIN_AISLE_UM = 9.0
+UTILIZATION_ABOVE = 2.0
+WEST_KEEPOUT_UM = 43.74
+PIN_AISLE_UM = 4.32
 CLOCK_CORNER_UM = 10.0
 CHANNEL_UM = 12.0
 # A macro stands against an edge or a neighbour when the gap is at most this, so a halo of a few rows still counts.
@@ -90,11 +90,11 @@ def check_utilization(design, lef, stage):
     percent = 100.0 * (cells + macros) / core_area
     text = "%.2f%% (cells %.1f, macros %.1f, core %.1f um2)" % (percent, cells, macros, core_area)
     if stage == "route":
-        report("utilization", abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE,
-               text + ", target %.0f +/- %.0f" % (UTILIZATION, UTILIZATION_TOLERANCE))
+        report("utilization", UTILIZATION <= percent <= UTILIZATION + UTILIZATION_ABOVE,
+               text + ", target %.0f to %.0f" % (UTILIZATION, UTILIZATION + UTILIZATION_ABOVE))
     else:
-        report("placed density", percent <= UTILIZATION + UTILIZATION_TOLERANCE,
-               text + ", at most %.0f before routing" % (UTILIZATION + UTILIZATION_TOLERANCE))
+        report("placed density", percent <= UTILIZATION + UTILIZATION_ABOVE,
+               text + ", at most %.0f before routing" % (UTILIZATION + UTILIZATION_ABOVE))
 
 
 def check_placed(design):
@@ -125,7 +125,7 @@ def check_quad_macros(design, lef):
         return
     west = min(ram[2][0] for ram in rams)
     report("keep-out", west >= core[0] + WEST_KEEPOUT_UM,
-           "westmost macro %.2f um into the core (at least %.0f)" % (west - core[0], WEST_KEEPOUT_UM))
+           "westmost macro %.2f um into the core (at least %.2f)" % (west - core[0], WEST_KEEPOUT_UM))
     for edge in ("south", "north"):
         if edge == "south":
             pair = [ram for ram in rams if ram[2][1] - core[1] <= AGAINST_UM]
@@ -145,7 +145,7 @@ def check_quad_macros(design, lef):
             inside = aisle[0] >= core[0] - 1e-6 and aisle[2] <= core[2] + 1e-6
             blocked = [other for other, _, other_box in rams if other != name and overlaps(aisle, other_box)]
             report("pin aisle", inside and not blocked,
-                   "%s: %.0f um from x %.2f to %.2f, %s" % (name, PIN_AISLE_UM, aisle[0], aisle[2],
+                   "%s: %.2f um from x %.2f to %.2f, %s" % (name, PIN_AISLE_UM, aisle[0], aisle[2],
                                                             "blocked by " + " ".join(blocked) if blocked else
                                                             ("inside the core" if inside else "outside the core")))
 

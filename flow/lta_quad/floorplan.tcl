@@ -36,7 +36,7 @@ if {[llength $rams] != 4} {
 set master [[ord::get_db] findMaster fakeram_256x64]
 set ram_width [ord::dbu_to_microns [$master getWidth]]
 set ram_height [ord::dbu_to_microns [$master getHeight]]
-set west_x [expr {$core_x0 + ceil(($macro_keepout + $macro_aisle) / $site_width) * $site_width}]
+set west_x [expr {$core_x0 + ceil(($macro_keepout + $macro_aisle) / $site_width - 1e-6) * $site_width}]
 set east_x [expr {$west_x + $ram_width}]
 set east_aisle [expr {$core_x1 - $east_x - $ram_width}]
 if {$east_aisle < $macro_aisle} {

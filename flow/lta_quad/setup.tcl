@@ -4,14 +4,15 @@ set block lta_quad
 set macro_masters {fakeram_256x64}
 
 # Outline: 1.5 times as tall as wide, rows on a whole number of rail pairs
-set die_width 94.122
+set die_width 88.02
 set core_margin 1.08
 set site_width 0.054
 set rail_pitch 0.54
 
-# History SRAM plan: nothing within 40.5 um of the west core edge, 9 um free before each pin edge
-set macro_keepout 40.5
-set macro_aisle 9.0
+# History SRAM plan (specification, Partition floorplan): a west band of 43.74 um free of
+# macros for the lane logic, and 4.32 um free before each pin edge for the pins' escape
+set macro_keepout 43.74
+set macro_aisle 4.32
 set macro_halo 1.08
 
 # Placement density and repair margins

@@ -91,8 +91,9 @@ foreach {names low high} $west_bands {
 }
 
 # Spread the east ports over the three channels of the east column, which also carry
-# that column's events back to the spine: the stream in the middle, the register port
-# in the south and the scan outputs in the north
+# that column's events back to the spine: the stream in the middle, next to the capture
+# FIFO, whose head logic takes evt_ready without a register, the register port in the
+# south and the scan outputs in the north
 set east_bands [list \
     {reg_* clk_reg rst_reg_n} 2 [expr {$channel + 20}] \
     {evt_valid evt_ready evt_data[*]} [expr {$middle_channel - 25}] [expr {$middle_channel + 25}] \

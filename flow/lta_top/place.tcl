@@ -9,8 +9,18 @@ read_constraints func
 # density, these three places left the router thousands of violations on a partition
 # whose views moved by 10 ps.
 set block_db [ord::get_db_block]
+set quad_master [[ord::get_db] findMaster lta_quad]
+set quad_width [ord::dbu_to_microns [$quad_master getWidth]]
+set quad_height [ord::dbu_to_microns [$quad_master getHeight]]
+set die_width [ord::dbu_to_microns [[$block_db getDieArea] xMax]]
+set spine_east [expr {$channel + $quad_width + $spine}]
+set channel_south [expr {$channel + $quad_height}]
+set channel_north [expr {$channel_south + $channel}]
 set density_caps {}
-foreach {x1 y1 x2 y2 density} {134 140 156 177 50 156 152 178 165 30 236 140 261 177 40} {
+foreach {x1 y1 x2 y2 density} [list \
+        [expr {$spine_east - 22}] [expr {$channel_south - 13}] $spine_east [expr {$channel_north + 12}] 50 \
+        $spine_east [expr {$channel_south - 1}] [expr {$spine_east + 22}] $channel_north 30 \
+        [expr {$die_width - 26}] [expr {$channel_south - 13}] [expr {$die_width - 1}] [expr {$channel_north + 12}] 40] {
     set blockage [odb::dbBlockage_create $block_db [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
     $blockage setMaxDensity $density
     $blockage setSoft
