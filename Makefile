@@ -144,13 +144,16 @@ ci-flow: $(BUILD)/$(PARTITION)/3_place.odb
 	$(call layout,$(PARTITION),flow/common/check_place.tcl,check_place)
 	$(call prove,$(PARTITION),$(BUILD)/$(PARTITION)/3_place.v,$(RTL_$(PARTITION)),$(call macro_libs,$(PARTITION)))
 
-# Continuous integration: the benches with coverage and mutants, the partition through
-# placement with its proof, early sign-off of both levels, and the floorplan and scan targets
+# Continuous integration: the benches with coverage and mutants, the timestamp run, which
+# idles 2^24 cycles and so stays out of sign-off's bench list that every mutant repeats,
+# the partition through placement with its proof, early sign-off of both levels, and the
+# floorplan and scan targets
 CI_OUT := $(BUILD)/ci
 .PHONY: ci
 ci:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(PARTITION)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(TOP)
+	$(MAKE) --no-print-directory sim-timestamp
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def -j $(THREADS) --out $(CI_OUT)/$(PARTITION).early
 	$(MAKE) --no-print-directory synth-$(TOP) QUAD_BLACKBOX=1

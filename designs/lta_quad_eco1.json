@@ -54,7 +54,6 @@
       "+test=fields",
       "+test=handshake",
       "+test=history",
-      "+test=timestamp",
       "+test=stream",
       "+test=core_reset",
       "+test=reg_reset",

@@ -66,7 +66,6 @@
       "+test=fields",
       "+test=handshake",
       "+test=history",
-      "+test=timestamp",
       "+test=stream",
       "+test=core_reset",
       "+test=reg_reset",
