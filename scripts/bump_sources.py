@@ -6,12 +6,13 @@ import re
 import sys
 
 # Bump columns on the M9 straps of each rail, 50 um apart, and rows 50 um apart for
-# each rail, the two rails alternating every 25 um. The straps are laid by the top's
+# each rail, the two rails alternating every 25 um. The twelve rows span 275 um and are
+# centred on the 298.6 um die, with every pad inside it. The straps are laid by the top's
 # power grid script: VDD on x = 8.5 + 10 k and VSS on x = 3.5 + 10 k.
 VDD_COLUMNS = [28.5 + 50 * column for column in range(5)]
 VSS_COLUMNS = [33.5 + 50 * column for column in range(5)]
-VDD_ROWS = [25.0 + 50 * row for row in range(6)]
-VSS_ROWS = [50.0 + 50 * row for row in range(6)]
+VDD_ROWS = [12.0 + 50 * row for row in range(6)]
+VSS_ROWS = [37.0 + 50 * row for row in range(6)]
 
 # A bump lands on a 16 um pad, which joins the strap under it along its whole length.
 # The points stand 2 um apart on the strap, each covering the strap's 2 um width.

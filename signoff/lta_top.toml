@@ -108,5 +108,5 @@ reason = "the scan flops are swapped in after the floorplan and the chains are s
 
 # Feed points of the bump plan, written by scripts/bump_sources.py
 [power]
-sources.VDD = [["M9", 28.5, 18.0], ["M9", 28.5, 20.0], ["M9", 28.5, 22.0], ["M9", 28.5, 24.0], ["M9", 28.5, 26.0], ["M9", 28.5, 28.0], ["M9", 28.5, 30.0], ["M9", 28.5, 32.0], ["M9", 28.5, 68.0], ["M9", 28.5, 70.0], ["M9", 28.5, 72.0], ["M9", 28.5, 74.0], ["M9", 28.5, 76.0], ["M9", 28.5, 78.0], ["M9", 28.5, 80.0], ["M9", 28.5, 82.0], ["M9", 28.5, 118.0], ["M9", 28.5, 120.0], ["M9", 28.5, 122.0], ["M9", 28.5, 124.0], ["M9", 28.5, 126.0], ["M9", 28.5, 128.0], ["M9", 28.5, 130.0], ["M9", 28.5, 132.0], ["M9", 28.5, 168.0], ["M9", 28.5, 170.0], ["M9", 28.5, 172.0], ["M9", 28.5, 174.0], ["M9", 28.5, 176.0], ["M9", 28.5, 178.0], ["M9", 28.5, 180.0], ["M9", 28.5, 182.0], ["M9", 28.5, 218.0], ["M9", 28.5, 220.0], ["M9", 28.5, 222.0], ["M9", 28.5, 224.0], ["M9", 28.5, 226.0], ["M9", 28.5, 228.0], ["M9", 28.5, 230.0], ["M9", 28.5, 232.0], ["M9", 28.5, 268.0], ["M9", 28.5, 270.0], ["M9", 28.5, 272.0], ["M9", 28.5, 274.0], ["M9", 28.5, 276.0], ["M9", 28.5, 278.0], ["M9", 28.5, 280.0], ["M9", 28.5, 282.0], ["M9", 78.5, 18.0], ["M9", 78.5, 20.0], ["M9", 78.5, 22.0], ["M9", 78.5, 24.0], ["M9", 78.5, 26.0], ["M9", 78.5, 28.0], ["M9", 78.5, 30.0], ["M9", 78.5, 32.0], ["M9", 78.5, 68.0], ["M9", 78.5, 70.0], ["M9", 78.5, 72.0], ["M9", 78.5, 74.0], ["M9", 78.5, 76.0], ["M9", 78.5, 78.0], ["M9", 78.5, 80.0], ["M9", 78.5, 82.0], ["M9", 78.5, 118.0], ["M9", 78.5, 120.0], ["M9", 78.5, 122.0], ["M9", 78.5, 124.0], ["M9", 78.5, 126.0], ["M9", 78.5, 128.0], ["M9", 78.5, 130.0], ["M9", 78.5, 132.0], ["M9", 78.5, 168.0], ["M9", 78.5, 170.0], ["M9", 78.5, 172.0], ["M9", 78.5, 174.0], ["M9", 78.5, 176.0], ["M9", 78.5, 178.0], ["M9", 78.5, 180.0], ["M9", 78.5, 182.0], ["M9", 78.5, 218.0], ["M9", 78.5, 220.0], ["M9", 78.5, 222.0], ["M9", 78.5, 224.0], ["M9", 78.5, 226.0], ["M9", 78.5, 228.0], ["M9", 78.5, 230.0], ["M9", 78.5, 232.0], ["M9", 78.5, 268.0], ["M9", 78.5, 270.0], ["M9", 78.5, 272.0], ["M9", 78.5, 274.0], ["M9", 78.5, 276.0], ["M9", 78.5, 278.0], ["M9", 78.5, 280.0], ["M9", 78.5, 282.0], ["M9", 128.5, 18.0], ["M9", 128.5, 20.0], ["M9", 128.5, 22.0], ["M9", 128.5, 24.0], ["M9", 128.5, 26.0], ["M9", 128.5, 28.0], ["M9", 128.5, 30.0], ["M9", 128.5, 32.0], ["M9", 128.5, 68.0], ["M9", 128.5, 70.0], ["M9", 128.5, 72.0], ["M9", 128.5, 74.0], ["M9", 128.5, 76.0], ["M9", 128.5, 78.0], ["M9", 128.5, 80.0], ["M9", 128.5, 82.0], ["M9", 128.5, 118.0], ["M9", 128.5, 120.0], ["M9", 128.5, 122.0], ["M9", 128.5, 124.0], ["M9", 128.5, 126.0], ["M9", 128.5, 128.0], ["M9", 128.5, 130.0], ["M9", 128.5, 132.0], ["M9", 128.5, 168.0], ["M9", 128.5, 170.0], ["M9", 128.5, 172.0], ["M9", 128.5, 174.0], ["M9", 128.5, 176.0], ["M9", 128.5, 178.0], ["M9", 128.5, 180.0], ["M9", 128.5, 182.0], ["M9", 128.5, 218.0], ["M9", 128.5, 220.0], ["M9", 128.5, 222.0], ["M9", 128.5, 224.0], ["M9", 128.5, 226.0], ["M9", 128.5, 228.0], ["M9", 128.5, 230.0], ["M9", 128.5, 232.0], ["M9", 128.5, 268.0], ["M9", 128.5, 270.0], ["M9", 128.5, 272.0], ["M9", 128.5, 274.0], ["M9", 128.5, 276.0], ["M9", 128.5, 278.0], ["M9", 128.5, 280.0], ["M9", 128.5, 282.0], ["M9", 178.5, 18.0], ["M9", 178.5, 20.0], ["M9", 178.5, 22.0], ["M9", 178.5, 24.0], ["M9", 178.5, 26.0], ["M9", 178.5, 28.0], ["M9", 178.5, 30.0], ["M9", 178.5, 32.0], ["M9", 178.5, 68.0], ["M9", 178.5, 70.0], ["M9", 178.5, 72.0], ["M9", 178.5, 74.0], ["M9", 178.5, 76.0], ["M9", 178.5, 78.0], ["M9", 178.5, 80.0], ["M9", 178.5, 82.0], ["M9", 178.5, 118.0], ["M9", 178.5, 120.0], ["M9", 178.5, 122.0], ["M9", 178.5, 124.0], ["M9", 178.5, 126.0], ["M9", 178.5, 128.0], ["M9", 178.5, 130.0], ["M9", 178.5, 132.0], ["M9", 178.5, 168.0], ["M9", 178.5, 170.0], ["M9", 178.5, 172.0], ["M9", 178.5, 174.0], ["M9", 178.5, 176.0], ["M9", 178.5, 178.0], ["M9", 178.5, 180.0], ["M9", 178.5, 182.0], ["M9", 178.5, 218.0], ["M9", 178.5, 220.0], ["M9", 178.5, 222.0], ["M9", 178.5, 224.0], ["M9", 178.5, 226.0], ["M9", 178.5, 228.0], ["M9", 178.5, 230.0], ["M9", 178.5, 232.0], ["M9", 178.5, 268.0], ["M9", 178.5, 270.0], ["M9", 178.5, 272.0], ["M9", 178.5, 274.0], ["M9", 178.5, 276.0], ["M9", 178.5, 278.0], ["M9", 178.5, 280.0], ["M9", 178.5, 282.0], ["M9", 228.5, 18.0], ["M9", 228.5, 20.0], ["M9", 228.5, 22.0], ["M9", 228.5, 24.0], ["M9", 228.5, 26.0], ["M9", 228.5, 28.0], ["M9", 228.5, 30.0], ["M9", 228.5, 32.0], ["M9", 228.5, 68.0], ["M9", 228.5, 70.0], ["M9", 228.5, 72.0], ["M9", 228.5, 74.0], ["M9", 228.5, 76.0], ["M9", 228.5, 78.0], ["M9", 228.5, 80.0], ["M9", 228.5, 82.0], ["M9", 228.5, 118.0], ["M9", 228.5, 120.0], ["M9", 228.5, 122.0], ["M9", 228.5, 124.0], ["M9", 228.5, 126.0], ["M9", 228.5, 128.0], ["M9", 228.5, 130.0], ["M9", 228.5, 132.0], ["M9", 228.5, 168.0], ["M9", 228.5, 170.0], ["M9", 228.5, 172.0], ["M9", 228.5, 174.0], ["M9", 228.5, 176.0], ["M9", 228.5, 178.0], ["M9", 228.5, 180.0], ["M9", 228.5, 182.0], ["M9", 228.5, 218.0], ["M9", 228.5, 220.0], ["M9", 228.5, 222.0], ["M9", 228.5, 224.0], ["M9", 228.5, 226.0], ["M9", 228.5, 228.0], ["M9", 228.5, 230.0], ["M9", 228.5, 232.0], ["M9", 228.5, 268.0], ["M9", 228.5, 270.0], ["M9", 228.5, 272.0], ["M9", 228.5, 274.0], ["M9", 228.5, 276.0], ["M9", 228.5, 278.0], ["M9", 228.5, 280.0], ["M9", 228.5, 282.0]]
-sources.VSS = [["M9", 33.5, 43.0], ["M9", 33.5, 45.0], ["M9", 33.5, 47.0], ["M9", 33.5, 49.0], ["M9", 33.5, 51.0], ["M9", 33.5, 53.0], ["M9", 33.5, 55.0], ["M9", 33.5, 57.0], ["M9", 33.5, 93.0], ["M9", 33.5, 95.0], ["M9", 33.5, 97.0], ["M9", 33.5, 99.0], ["M9", 33.5, 101.0], ["M9", 33.5, 103.0], ["M9", 33.5, 105.0], ["M9", 33.5, 107.0], ["M9", 33.5, 143.0], ["M9", 33.5, 145.0], ["M9", 33.5, 147.0], ["M9", 33.5, 149.0], ["M9", 33.5, 151.0], ["M9", 33.5, 153.0], ["M9", 33.5, 155.0], ["M9", 33.5, 157.0], ["M9", 33.5, 193.0], ["M9", 33.5, 195.0], ["M9", 33.5, 197.0], ["M9", 33.5, 199.0], ["M9", 33.5, 201.0], ["M9", 33.5, 203.0], ["M9", 33.5, 205.0], ["M9", 33.5, 207.0], ["M9", 33.5, 243.0], ["M9", 33.5, 245.0], ["M9", 33.5, 247.0], ["M9", 33.5, 249.0], ["M9", 33.5, 251.0], ["M9", 33.5, 253.0], ["M9", 33.5, 255.0], ["M9", 33.5, 257.0], ["M9", 33.5, 293.0], ["M9", 33.5, 295.0], ["M9", 33.5, 297.0], ["M9", 33.5, 299.0], ["M9", 33.5, 301.0], ["M9", 33.5, 303.0], ["M9", 33.5, 305.0], ["M9", 33.5, 307.0], ["M9", 83.5, 43.0], ["M9", 83.5, 45.0], ["M9", 83.5, 47.0], ["M9", 83.5, 49.0], ["M9", 83.5, 51.0], ["M9", 83.5, 53.0], ["M9", 83.5, 55.0], ["M9", 83.5, 57.0], ["M9", 83.5, 93.0], ["M9", 83.5, 95.0], ["M9", 83.5, 97.0], ["M9", 83.5, 99.0], ["M9", 83.5, 101.0], ["M9", 83.5, 103.0], ["M9", 83.5, 105.0], ["M9", 83.5, 107.0], ["M9", 83.5, 143.0], ["M9", 83.5, 145.0], ["M9", 83.5, 147.0], ["M9", 83.5, 149.0], ["M9", 83.5, 151.0], ["M9", 83.5, 153.0], ["M9", 83.5, 155.0], ["M9", 83.5, 157.0], ["M9", 83.5, 193.0], ["M9", 83.5, 195.0], ["M9", 83.5, 197.0], ["M9", 83.5, 199.0], ["M9", 83.5, 201.0], ["M9", 83.5, 203.0], ["M9", 83.5, 205.0], ["M9", 83.5, 207.0], ["M9", 83.5, 243.0], ["M9", 83.5, 245.0], ["M9", 83.5, 247.0], ["M9", 83.5, 249.0], ["M9", 83.5, 251.0], ["M9", 83.5, 253.0], ["M9", 83.5, 255.0], ["M9", 83.5, 257.0], ["M9", 83.5, 293.0], ["M9", 83.5, 295.0], ["M9", 83.5, 297.0], ["M9", 83.5, 299.0], ["M9", 83.5, 301.0], ["M9", 83.5, 303.0], ["M9", 83.5, 305.0], ["M9", 83.5, 307.0], ["M9", 133.5, 43.0], ["M9", 133.5, 45.0], ["M9", 133.5, 47.0], ["M9", 133.5, 49.0], ["M9", 133.5, 51.0], ["M9", 133.5, 53.0], ["M9", 133.5, 55.0], ["M9", 133.5, 57.0], ["M9", 133.5, 93.0], ["M9", 133.5, 95.0], ["M9", 133.5, 97.0], ["M9", 133.5, 99.0], ["M9", 133.5, 101.0], ["M9", 133.5, 103.0], ["M9", 133.5, 105.0], ["M9", 133.5, 107.0], ["M9", 133.5, 143.0], ["M9", 133.5, 145.0], ["M9", 133.5, 147.0], ["M9", 133.5, 149.0], ["M9", 133.5, 151.0], ["M9", 133.5, 153.0], ["M9", 133.5, 155.0], ["M9", 133.5, 157.0], ["M9", 133.5, 193.0], ["M9", 133.5, 195.0], ["M9", 133.5, 197.0], ["M9", 133.5, 199.0], ["M9", 133.5, 201.0], ["M9", 133.5, 203.0], ["M9", 133.5, 205.0], ["M9", 133.5, 207.0], ["M9", 133.5, 243.0], ["M9", 133.5, 245.0], ["M9", 133.5, 247.0], ["M9", 133.5, 249.0], ["M9", 133.5, 251.0], ["M9", 133.5, 253.0], ["M9", 133.5, 255.0], ["M9", 133.5, 257.0], ["M9", 133.5, 293.0], ["M9", 133.5, 295.0], ["M9", 133.5, 297.0], ["M9", 133.5, 299.0], ["M9", 133.5, 301.0], ["M9", 133.5, 303.0], ["M9", 133.5, 305.0], ["M9", 133.5, 307.0], ["M9", 183.5, 43.0], ["M9", 183.5, 45.0], ["M9", 183.5, 47.0], ["M9", 183.5, 49.0], ["M9", 183.5, 51.0], ["M9", 183.5, 53.0], ["M9", 183.5, 55.0], ["M9", 183.5, 57.0], ["M9", 183.5, 93.0], ["M9", 183.5, 95.0], ["M9", 183.5, 97.0], ["M9", 183.5, 99.0], ["M9", 183.5, 101.0], ["M9", 183.5, 103.0], ["M9", 183.5, 105.0], ["M9", 183.5, 107.0], ["M9", 183.5, 143.0], ["M9", 183.5, 145.0], ["M9", 183.5, 147.0], ["M9", 183.5, 149.0], ["M9", 183.5, 151.0], ["M9", 183.5, 153.0], ["M9", 183.5, 155.0], ["M9", 183.5, 157.0], ["M9", 183.5, 193.0], ["M9", 183.5, 195.0], ["M9", 183.5, 197.0], ["M9", 183.5, 199.0], ["M9", 183.5, 201.0], ["M9", 183.5, 203.0], ["M9", 183.5, 205.0], ["M9", 183.5, 207.0], ["M9", 183.5, 243.0], ["M9", 183.5, 245.0], ["M9", 183.5, 247.0], ["M9", 183.5, 249.0], ["M9", 183.5, 251.0], ["M9", 183.5, 253.0], ["M9", 183.5, 255.0], ["M9", 183.5, 257.0], ["M9", 183.5, 293.0], ["M9", 183.5, 295.0], ["M9", 183.5, 297.0], ["M9", 183.5, 299.0], ["M9", 183.5, 301.0], ["M9", 183.5, 303.0], ["M9", 183.5, 305.0], ["M9", 183.5, 307.0], ["M9", 233.5, 43.0], ["M9", 233.5, 45.0], ["M9", 233.5, 47.0], ["M9", 233.5, 49.0], ["M9", 233.5, 51.0], ["M9", 233.5, 53.0], ["M9", 233.5, 55.0], ["M9", 233.5, 57.0], ["M9", 233.5, 93.0], ["M9", 233.5, 95.0], ["M9", 233.5, 97.0], ["M9", 233.5, 99.0], ["M9", 233.5, 101.0], ["M9", 233.5, 103.0], ["M9", 233.5, 105.0], ["M9", 233.5, 107.0], ["M9", 233.5, 143.0], ["M9", 233.5, 145.0], ["M9", 233.5, 147.0], ["M9", 233.5, 149.0], ["M9", 233.5, 151.0], ["M9", 233.5, 153.0], ["M9", 233.5, 155.0], ["M9", 233.5, 157.0], ["M9", 233.5, 193.0], ["M9", 233.5, 195.0], ["M9", 233.5, 197.0], ["M9", 233.5, 199.0], ["M9", 233.5, 201.0], ["M9", 233.5, 203.0], ["M9", 233.5, 205.0], ["M9", 233.5, 207.0], ["M9", 233.5, 243.0], ["M9", 233.5, 245.0], ["M9", 233.5, 247.0], ["M9", 233.5, 249.0], ["M9", 233.5, 251.0], ["M9", 233.5, 253.0], ["M9", 233.5, 255.0], ["M9", 233.5, 257.0], ["M9", 233.5, 293.0], ["M9", 233.5, 295.0], ["M9", 233.5, 297.0], ["M9", 233.5, 299.0], ["M9", 233.5, 301.0], ["M9", 233.5, 303.0], ["M9", 233.5, 305.0], ["M9", 233.5, 307.0]]
+sources.VDD = [["M9", 28.5, 5.0], ["M9", 28.5, 7.0], ["M9", 28.5, 9.0], ["M9", 28.5, 11.0], ["M9", 28.5, 13.0], ["M9", 28.5, 15.0], ["M9", 28.5, 17.0], ["M9", 28.5, 19.0], ["M9", 28.5, 55.0], ["M9", 28.5, 57.0], ["M9", 28.5, 59.0], ["M9", 28.5, 61.0], ["M9", 28.5, 63.0], ["M9", 28.5, 65.0], ["M9", 28.5, 67.0], ["M9", 28.5, 69.0], ["M9", 28.5, 105.0], ["M9", 28.5, 107.0], ["M9", 28.5, 109.0], ["M9", 28.5, 111.0], ["M9", 28.5, 113.0], ["M9", 28.5, 115.0], ["M9", 28.5, 117.0], ["M9", 28.5, 119.0], ["M9", 28.5, 155.0], ["M9", 28.5, 157.0], ["M9", 28.5, 159.0], ["M9", 28.5, 161.0], ["M9", 28.5, 163.0], ["M9", 28.5, 165.0], ["M9", 28.5, 167.0], ["M9", 28.5, 169.0], ["M9", 28.5, 205.0], ["M9", 28.5, 207.0], ["M9", 28.5, 209.0], ["M9", 28.5, 211.0], ["M9", 28.5, 213.0], ["M9", 28.5, 215.0], ["M9", 28.5, 217.0], ["M9", 28.5, 219.0], ["M9", 28.5, 255.0], ["M9", 28.5, 257.0], ["M9", 28.5, 259.0], ["M9", 28.5, 261.0], ["M9", 28.5, 263.0], ["M9", 28.5, 265.0], ["M9", 28.5, 267.0], ["M9", 28.5, 269.0], ["M9", 78.5, 5.0], ["M9", 78.5, 7.0], ["M9", 78.5, 9.0], ["M9", 78.5, 11.0], ["M9", 78.5, 13.0], ["M9", 78.5, 15.0], ["M9", 78.5, 17.0], ["M9", 78.5, 19.0], ["M9", 78.5, 55.0], ["M9", 78.5, 57.0], ["M9", 78.5, 59.0], ["M9", 78.5, 61.0], ["M9", 78.5, 63.0], ["M9", 78.5, 65.0], ["M9", 78.5, 67.0], ["M9", 78.5, 69.0], ["M9", 78.5, 105.0], ["M9", 78.5, 107.0], ["M9", 78.5, 109.0], ["M9", 78.5, 111.0], ["M9", 78.5, 113.0], ["M9", 78.5, 115.0], ["M9", 78.5, 117.0], ["M9", 78.5, 119.0], ["M9", 78.5, 155.0], ["M9", 78.5, 157.0], ["M9", 78.5, 159.0], ["M9", 78.5, 161.0], ["M9", 78.5, 163.0], ["M9", 78.5, 165.0], ["M9", 78.5, 167.0], ["M9", 78.5, 169.0], ["M9", 78.5, 205.0], ["M9", 78.5, 207.0], ["M9", 78.5, 209.0], ["M9", 78.5, 211.0], ["M9", 78.5, 213.0], ["M9", 78.5, 215.0], ["M9", 78.5, 217.0], ["M9", 78.5, 219.0], ["M9", 78.5, 255.0], ["M9", 78.5, 257.0], ["M9", 78.5, 259.0], ["M9", 78.5, 261.0], ["M9", 78.5, 263.0], ["M9", 78.5, 265.0], ["M9", 78.5, 267.0], ["M9", 78.5, 269.0], ["M9", 128.5, 5.0], ["M9", 128.5, 7.0], ["M9", 128.5, 9.0], ["M9", 128.5, 11.0], ["M9", 128.5, 13.0], ["M9", 128.5, 15.0], ["M9", 128.5, 17.0], ["M9", 128.5, 19.0], ["M9", 128.5, 55.0], ["M9", 128.5, 57.0], ["M9", 128.5, 59.0], ["M9", 128.5, 61.0], ["M9", 128.5, 63.0], ["M9", 128.5, 65.0], ["M9", 128.5, 67.0], ["M9", 128.5, 69.0], ["M9", 128.5, 105.0], ["M9", 128.5, 107.0], ["M9", 128.5, 109.0], ["M9", 128.5, 111.0], ["M9", 128.5, 113.0], ["M9", 128.5, 115.0], ["M9", 128.5, 117.0], ["M9", 128.5, 119.0], ["M9", 128.5, 155.0], ["M9", 128.5, 157.0], ["M9", 128.5, 159.0], ["M9", 128.5, 161.0], ["M9", 128.5, 163.0], ["M9", 128.5, 165.0], ["M9", 128.5, 167.0], ["M9", 128.5, 169.0], ["M9", 128.5, 205.0], ["M9", 128.5, 207.0], ["M9", 128.5, 209.0], ["M9", 128.5, 211.0], ["M9", 128.5, 213.0], ["M9", 128.5, 215.0], ["M9", 128.5, 217.0], ["M9", 128.5, 219.0], ["M9", 128.5, 255.0], ["M9", 128.5, 257.0], ["M9", 128.5, 259.0], ["M9", 128.5, 261.0], ["M9", 128.5, 263.0], ["M9", 128.5, 265.0], ["M9", 128.5, 267.0], ["M9", 128.5, 269.0], ["M9", 178.5, 5.0], ["M9", 178.5, 7.0], ["M9", 178.5, 9.0], ["M9", 178.5, 11.0], ["M9", 178.5, 13.0], ["M9", 178.5, 15.0], ["M9", 178.5, 17.0], ["M9", 178.5, 19.0], ["M9", 178.5, 55.0], ["M9", 178.5, 57.0], ["M9", 178.5, 59.0], ["M9", 178.5, 61.0], ["M9", 178.5, 63.0], ["M9", 178.5, 65.0], ["M9", 178.5, 67.0], ["M9", 178.5, 69.0], ["M9", 178.5, 105.0], ["M9", 178.5, 107.0], ["M9", 178.5, 109.0], ["M9", 178.5, 111.0], ["M9", 178.5, 113.0], ["M9", 178.5, 115.0], ["M9", 178.5, 117.0], ["M9", 178.5, 119.0], ["M9", 178.5, 155.0], ["M9", 178.5, 157.0], ["M9", 178.5, 159.0], ["M9", 178.5, 161.0], ["M9", 178.5, 163.0], ["M9", 178.5, 165.0], ["M9", 178.5, 167.0], ["M9", 178.5, 169.0], ["M9", 178.5, 205.0], ["M9", 178.5, 207.0], ["M9", 178.5, 209.0], ["M9", 178.5, 211.0], ["M9", 178.5, 213.0], ["M9", 178.5, 215.0], ["M9", 178.5, 217.0], ["M9", 178.5, 219.0], ["M9", 178.5, 255.0], ["M9", 178.5, 257.0], ["M9", 178.5, 259.0], ["M9", 178.5, 261.0], ["M9", 178.5, 263.0], ["M9", 178.5, 265.0], ["M9", 178.5, 267.0], ["M9", 178.5, 269.0], ["M9", 228.5, 5.0], ["M9", 228.5, 7.0], ["M9", 228.5, 9.0], ["M9", 228.5, 11.0], ["M9", 228.5, 13.0], ["M9", 228.5, 15.0], ["M9", 228.5, 17.0], ["M9", 228.5, 19.0], ["M9", 228.5, 55.0], ["M9", 228.5, 57.0], ["M9", 228.5, 59.0], ["M9", 228.5, 61.0], ["M9", 228.5, 63.0], ["M9", 228.5, 65.0], ["M9", 228.5, 67.0], ["M9", 228.5, 69.0], ["M9", 228.5, 105.0], ["M9", 228.5, 107.0], ["M9", 228.5, 109.0], ["M9", 228.5, 111.0], ["M9", 228.5, 113.0], ["M9", 228.5, 115.0], ["M9", 228.5, 117.0], ["M9", 228.5, 119.0], ["M9", 228.5, 155.0], ["M9", 228.5, 157.0], ["M9", 228.5, 159.0], ["M9", 228.5, 161.0], ["M9", 228.5, 163.0], ["M9", 228.5, 165.0], ["M9", 228.5, 167.0], ["M9", 228.5, 169.0], ["M9", 228.5, 205.0], ["M9", 228.5, 207.0], ["M9", 228.5, 209.0], ["M9", 228.5, 211.0], ["M9", 228.5, 213.0], ["M9", 228.5, 215.0], ["M9", 228.5, 217.0], ["M9", 228.5, 219.0], ["M9", 228.5, 255.0], ["M9", 228.5, 257.0], ["M9", 228.5, 259.0], ["M9", 228.5, 261.0], ["M9", 228.5, 263.0], ["M9", 228.5, 265.0], ["M9", 228.5, 267.0], ["M9", 228.5, 269.0]]
+sources.VSS = [["M9", 33.5, 30.0], ["M9", 33.5, 32.0], ["M9", 33.5, 34.0], ["M9", 33.5, 36.0], ["M9", 33.5, 38.0], ["M9", 33.5, 40.0], ["M9", 33.5, 42.0], ["M9", 33.5, 44.0], ["M9", 33.5, 80.0], ["M9", 33.5, 82.0], ["M9", 33.5, 84.0], ["M9", 33.5, 86.0], ["M9", 33.5, 88.0], ["M9", 33.5, 90.0], ["M9", 33.5, 92.0], ["M9", 33.5, 94.0], ["M9", 33.5, 130.0], ["M9", 33.5, 132.0], ["M9", 33.5, 134.0], ["M9", 33.5, 136.0], ["M9", 33.5, 138.0], ["M9", 33.5, 140.0], ["M9", 33.5, 142.0], ["M9", 33.5, 144.0], ["M9", 33.5, 180.0], ["M9", 33.5, 182.0], ["M9", 33.5, 184.0], ["M9", 33.5, 186.0], ["M9", 33.5, 188.0], ["M9", 33.5, 190.0], ["M9", 33.5, 192.0], ["M9", 33.5, 194.0], ["M9", 33.5, 230.0], ["M9", 33.5, 232.0], ["M9", 33.5, 234.0], ["M9", 33.5, 236.0], ["M9", 33.5, 238.0], ["M9", 33.5, 240.0], ["M9", 33.5, 242.0], ["M9", 33.5, 244.0], ["M9", 33.5, 280.0], ["M9", 33.5, 282.0], ["M9", 33.5, 284.0], ["M9", 33.5, 286.0], ["M9", 33.5, 288.0], ["M9", 33.5, 290.0], ["M9", 33.5, 292.0], ["M9", 33.5, 294.0], ["M9", 83.5, 30.0], ["M9", 83.5, 32.0], ["M9", 83.5, 34.0], ["M9", 83.5, 36.0], ["M9", 83.5, 38.0], ["M9", 83.5, 40.0], ["M9", 83.5, 42.0], ["M9", 83.5, 44.0], ["M9", 83.5, 80.0], ["M9", 83.5, 82.0], ["M9", 83.5, 84.0], ["M9", 83.5, 86.0], ["M9", 83.5, 88.0], ["M9", 83.5, 90.0], ["M9", 83.5, 92.0], ["M9", 83.5, 94.0], ["M9", 83.5, 130.0], ["M9", 83.5, 132.0], ["M9", 83.5, 134.0], ["M9", 83.5, 136.0], ["M9", 83.5, 138.0], ["M9", 83.5, 140.0], ["M9", 83.5, 142.0], ["M9", 83.5, 144.0], ["M9", 83.5, 180.0], ["M9", 83.5, 182.0], ["M9", 83.5, 184.0], ["M9", 83.5, 186.0], ["M9", 83.5, 188.0], ["M9", 83.5, 190.0], ["M9", 83.5, 192.0], ["M9", 83.5, 194.0], ["M9", 83.5, 230.0], ["M9", 83.5, 232.0], ["M9", 83.5, 234.0], ["M9", 83.5, 236.0], ["M9", 83.5, 238.0], ["M9", 83.5, 240.0], ["M9", 83.5, 242.0], ["M9", 83.5, 244.0], ["M9", 83.5, 280.0], ["M9", 83.5, 282.0], ["M9", 83.5, 284.0], ["M9", 83.5, 286.0], ["M9", 83.5, 288.0], ["M9", 83.5, 290.0], ["M9", 83.5, 292.0], ["M9", 83.5, 294.0], ["M9", 133.5, 30.0], ["M9", 133.5, 32.0], ["M9", 133.5, 34.0], ["M9", 133.5, 36.0], ["M9", 133.5, 38.0], ["M9", 133.5, 40.0], ["M9", 133.5, 42.0], ["M9", 133.5, 44.0], ["M9", 133.5, 80.0], ["M9", 133.5, 82.0], ["M9", 133.5, 84.0], ["M9", 133.5, 86.0], ["M9", 133.5, 88.0], ["M9", 133.5, 90.0], ["M9", 133.5, 92.0], ["M9", 133.5, 94.0], ["M9", 133.5, 130.0], ["M9", 133.5, 132.0], ["M9", 133.5, 134.0], ["M9", 133.5, 136.0], ["M9", 133.5, 138.0], ["M9", 133.5, 140.0], ["M9", 133.5, 142.0], ["M9", 133.5, 144.0], ["M9", 133.5, 180.0], ["M9", 133.5, 182.0], ["M9", 133.5, 184.0], ["M9", 133.5, 186.0], ["M9", 133.5, 188.0], ["M9", 133.5, 190.0], ["M9", 133.5, 192.0], ["M9", 133.5, 194.0], ["M9", 133.5, 230.0], ["M9", 133.5, 232.0], ["M9", 133.5, 234.0], ["M9", 133.5, 236.0], ["M9", 133.5, 238.0], ["M9", 133.5, 240.0], ["M9", 133.5, 242.0], ["M9", 133.5, 244.0], ["M9", 133.5, 280.0], ["M9", 133.5, 282.0], ["M9", 133.5, 284.0], ["M9", 133.5, 286.0], ["M9", 133.5, 288.0], ["M9", 133.5, 290.0], ["M9", 133.5, 292.0], ["M9", 133.5, 294.0], ["M9", 183.5, 30.0], ["M9", 183.5, 32.0], ["M9", 183.5, 34.0], ["M9", 183.5, 36.0], ["M9", 183.5, 38.0], ["M9", 183.5, 40.0], ["M9", 183.5, 42.0], ["M9", 183.5, 44.0], ["M9", 183.5, 80.0], ["M9", 183.5, 82.0], ["M9", 183.5, 84.0], ["M9", 183.5, 86.0], ["M9", 183.5, 88.0], ["M9", 183.5, 90.0], ["M9", 183.5, 92.0], ["M9", 183.5, 94.0], ["M9", 183.5, 130.0], ["M9", 183.5, 132.0], ["M9", 183.5, 134.0], ["M9", 183.5, 136.0], ["M9", 183.5, 138.0], ["M9", 183.5, 140.0], ["M9", 183.5, 142.0], ["M9", 183.5, 144.0], ["M9", 183.5, 180.0], ["M9", 183.5, 182.0], ["M9", 183.5, 184.0], ["M9", 183.5, 186.0], ["M9", 183.5, 188.0], ["M9", 183.5, 190.0], ["M9", 183.5, 192.0], ["M9", 183.5, 194.0], ["M9", 183.5, 230.0], ["M9", 183.5, 232.0], ["M9", 183.5, 234.0], ["M9", 183.5, 236.0], ["M9", 183.5, 238.0], ["M9", 183.5, 240.0], ["M9", 183.5, 242.0], ["M9", 183.5, 244.0], ["M9", 183.5, 280.0], ["M9", 183.5, 282.0], ["M9", 183.5, 284.0], ["M9", 183.5, 286.0], ["M9", 183.5, 288.0], ["M9", 183.5, 290.0], ["M9", 183.5, 292.0], ["M9", 183.5, 294.0], ["M9", 233.5, 30.0], ["M9", 233.5, 32.0], ["M9", 233.5, 34.0], ["M9", 233.5, 36.0], ["M9", 233.5, 38.0], ["M9", 233.5, 40.0], ["M9", 233.5, 42.0], ["M9", 233.5, 44.0], ["M9", 233.5, 80.0], ["M9", 233.5, 82.0], ["M9", 233.5, 84.0], ["M9", 233.5, 86.0], ["M9", 233.5, 88.0], ["M9", 233.5, 90.0], ["M9", 233.5, 92.0], ["M9", 233.5, 94.0], ["M9", 233.5, 130.0], ["M9", 233.5, 132.0], ["M9", 233.5, 134.0], ["M9", 233.5, 136.0], ["M9", 233.5, 138.0], ["M9", 233.5, 140.0], ["M9", 233.5, 142.0], ["M9", 233.5, 144.0], ["M9", 233.5, 180.0], ["M9", 233.5, 182.0], ["M9", 233.5, 184.0], ["M9", 233.5, 186.0], ["M9", 233.5, 188.0], ["M9", 233.5, 190.0], ["M9", 233.5, 192.0], ["M9", 233.5, 194.0], ["M9", 233.5, 230.0], ["M9", 233.5, 232.0], ["M9", 233.5, 234.0], ["M9", 233.5, 236.0], ["M9", 233.5, 238.0], ["M9", 233.5, 240.0], ["M9", 233.5, 242.0], ["M9", 233.5, 244.0], ["M9", 233.5, 280.0], ["M9", 233.5, 282.0], ["M9", 233.5, 284.0], ["M9", 233.5, 286.0], ["M9", 233.5, 288.0], ["M9", 233.5, 290.0], ["M9", 233.5, 292.0], ["M9", 233.5, 294.0]]
