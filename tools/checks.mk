@@ -125,8 +125,15 @@ check-selftest:
 	    QUAD_CHAINS=$(CHECK_CASES)/scan_long_chain/quad_chains.txt TOP_CHAINS=$(CHECK_CASES)/scan_long_chain/top_chains.txt \
 	    CHECKS=$(CHECKS)/selftest)
 	$(call expect_failure,bumps,lta_top.toml differs,check-bumps BUMP_CONFIGS=$(CHECK_CASES)/bump_stale/lta_top.toml)
+	$(call expect_failure,views_budget,difference 10.00 ps at d FAIL,check-views $(VIEWS_CASE) \
+	    VIEWS_SDC='$(CHECK_CASES)/views_budget/{level}.{mode}.{corner}.sdc')
+	$(call expect_failure,views_source,does not stand alone,check-views $(VIEWS_CASE) \
+	    VIEWS_SDC='$(CHECK_CASES)/views_source/{level}.{mode}.{corner}.sdc')
 	@echo "check-selftest: PASS, every check failed on its bad input"
 
 TINY_HIERARCHY = QUAD_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_quad.v TOP_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_top.v \
     QUAD_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_quad.spef TOP_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_top.spef \
     TOP_SDC='$(CHECK_CASES)/tiny_hierarchy/lta_top.{mode}.sdc'
+VIEWS_CASE = VIEWS_LEVELS=lta_quad VIEWS_MODES=func VIEWS_CORNERS=slow CHECKS=$(CHECKS)/selftest \
+    VIEWS_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_quad.v VIEWS_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_quad.spef \
+    VIEWS_REFERENCE='$(CHECK_CASES)/views_budget/ports.{mode}.{corner}.txt'
