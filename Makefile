@@ -126,17 +126,26 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/final.stamp
 	    klayout -zz -r flow/common/gds_merge.py > $(BUILD)/$*/6_gds.log 2>&1 || { tail -10 $(BUILD)/$*/6_gds.log; exit 1; }
 	$(call picture,$*,6_final)
 
-# Hand-off views: LEF, Liberty of each corner, netlist, SPEF and SDC
-$(BUILD)/%/views.stamp: $(BUILD)/%/6_final.gds $$(call common_scripts,$$*) flow/common/views.tcl constraints/%.shift.sdc FORCE
+# Hand-off views: GDS, LEF, netlist, and the Liberty, SPEF and SDC of each corner. The
+# timing model is written from the functional constraints without their driving cells,
+# and the SDC of each mode from the project's constraints once the corner's SPEF is out.
+views_scripts = flow/common/views.tcl flow/common/views_sdc.tcl flow/common/port_slack.tcl tools/hooks/views_sdc.tcl
+$(BUILD)/%/views.stamp: $(BUILD)/%/6_final.gds $$(call common_scripts,$$*) $(views_scripts) constraints/%.shift.sdc FORCE
 	$(call stamp)
 
 $(BUILD)/%/views/views.done: $(BUILD)/%/views.stamp
-	mkdir -p $(@D)
-	grep -v "^set_driving_cell" constraints/$*.func.sdc > $(@D)/$*.func.sdc
-	cp constraints/$*.shift.sdc $(@D)/$*.shift.sdc
+	rm -rf $(@D) && mkdir -p $(@D)
+	grep -v "^set_driving_cell" constraints/$*.func.sdc > $(BUILD)/$*/model.func.sdc
 	$(call layout,$*,flow/common/views.tcl,views_slow,CORNER=slow)
 	$(call layout,$*,flow/common/views.tcl,views_typical,CORNER=typical)
 	$(call layout,$*,flow/common/views.tcl,views_fast,CORNER=fast)
+	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_func_slow,CORNER=slow MODE=func)
+	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_shift_slow,CORNER=slow MODE=shift)
+	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_func_typical,CORNER=typical MODE=func)
+	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_shift_typical,CORNER=typical MODE=shift)
+	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_func_fast,CORNER=fast MODE=func)
+	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_shift_fast,CORNER=fast MODE=shift)
+	cp $(BUILD)/$*/6_final.gds $(@D)/$*.gds
 	touch $@
 
 # CI: the partition through placement, its checks, and an equivalence proof
@@ -174,6 +183,22 @@ MARGINS_LOG ?= $(BUILD)/$(PARTITION)/3_place.log
 check-margins:
 	python3 -B scripts/check_margins.py --log $(MARGINS_LOG) --pending signoff/pending
 
+# The hand-off SDC, timed in OpenSTA with nothing but the views, must give the port
+# slacks that the router recorded with the project's constraints
+VIEWS_LEVELS ?= $(LEVELS)
+VIEWS_MODES ?= func shift
+VIEWS_CORNERS ?= slow typical fast
+VIEWS_NETLIST ?= $(BUILD)/{level}/views/{level}.v
+VIEWS_SPEF ?= $(BUILD)/{level}/views/{level}_{corner}.spef
+VIEWS_SDC ?= $(BUILD)/{level}/views/{level}.{mode}.{corner}.sdc
+VIEWS_REFERENCE ?= $(BUILD)/{level}/port_slack/{mode}.{corner}.txt
+VIEWS_BLOCK ?= $(PARTITION)=$(BUILD)/$(PARTITION)/views/$(PARTITION)_{corner}.lib
+.PHONY: check-views
+check-views:
+	python3 -B scripts/check_views.py --levels $(VIEWS_LEVELS) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
+	    --netlist '$(VIEWS_NETLIST)' --spef '$(VIEWS_SPEF)' --sdc '$(VIEWS_SDC)' --reference '$(VIEWS_REFERENCE)' \
+	    --block '$(VIEWS_BLOCK)' --work $(CHECKS)/views
+
 # Target checks that sign-off does not make, on the final layouts and netlists of both
 # levels and on the late changes' partitions, then each check on its bad input
 FINAL_NETLISTS = $(BUILD)/$(PARTITION)/views/$(PARTITION).v $(BUILD)/$(TOP)/views/$(TOP).v
@@ -182,9 +207,9 @@ signoff-checks: views-$(PARTITION) views-$(TOP)
 	$(MAKE) --no-print-directory check-bumps check-margins
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=route
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route
-	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan
+	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan check-views
 	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(FINAL_NETLISTS)"
-	$(if $(wildcard eco/eco.mk),$(foreach n,1 2,$(MAKE) --no-print-directory eco-check-scan-$(n) &&) true)
+	$(if $(wildcard eco/eco.mk),$(foreach n,1 2,$(MAKE) --no-print-directory eco-check-scan-$(n) eco-check-views-$(n) &&) true)
 	$(MAKE) --no-print-directory check-selftest
 	@echo "signoff-checks: every target check passed, but those listed open in signoff/pending"
 

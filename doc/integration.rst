@@ -13,7 +13,8 @@ the *Interface* page.
 Views
 -----
 
-``make views`` builds the hand-off views from the routed databases.
+``make views`` builds the hand-off views from the routed databases, into
+``build/lta_top/views/`` for the block and ``build/lta_quad/views/`` for the partition.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ Views
    * - View
      - Content
    * - GDS
-     - ``lta_top`` with the four partitions merged in
+     - ``lta_top`` with the four partitions merged in (``lta_top.gds``)
    * - LEF
      - Outline, signal pins on their edges, supply pins on M9, and routing
        obstructions on M1 to M9
@@ -37,12 +38,26 @@ Views
    * - SPEF
      - Extracted parasitics of ``lta_top`` and of ``lta_quad``
    * - SDC
-     - Constraints of ``lta_top`` for the ``func`` and ``shift`` modes
+     - Constraints of ``lta_top`` for the ``func`` and ``shift`` modes at each corner,
+       one file each (``lta_top.func.slow.sdc`` and so on), written by the router's
+       timer after the clock tree. Each file stands alone: it holds SDC commands
+       only, and every port budget is given from the clock pin.
 
 The kit has no layout for the two SRAM macros (``fakeram_256x64`` in the
 partitions and ``fakeram_256x128`` at the top). The GDS refers to them by
 their macro names, and their layout must be merged at chip level. Their
 timing views are typical only, so timing through them is an estimate.
+
+``make check-views`` reads each SDC file in a fresh OpenSTA session with nothing
+but the views of its corner (netlist, SPEF, the kit's cell and SRAM Liberty, and
+for the block the partition's Liberty), and compares the worst setup and hold
+slack through every port with the figures that the router's timer gives with the
+project's own constraints. They must agree within 0.5 ps. The router credits an
+output, whose budget counts from one of the block's registers, with the clock path
+that this register shares with the launching one, up to 35 ps at ``evt_data[108]``
+at SS (run V1). A budget from the clock pin can't carry that credit, so the
+comparison leaves it out, and at the outputs the hand-off SDC is up to that much
+more pessimistic than the router's own timing.
 
 Pins
 ----
@@ -118,7 +133,9 @@ same latency as that mean arrival, at every corner, and do the same for the
 ``reg_`` ports on ``clk_reg``. Any difference between the two latencies adds
 to or takes from the budget one for one, and it moves the hold margin the
 other way. The sign-off report of ``lta_top`` gives the measured latency of
-each clock at each corner.
+each clock at each corner. The hand-off SDC of each corner has the router's
+reading of that arrival added to every budget (run V1), so its delays count
+from the clock pin.
 
 Resets
 ------

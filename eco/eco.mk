@@ -11,7 +11,7 @@ ECO_SIM_RUNS_1 := $(SIM_RUNS)
 ECO_SIM_RUNS_2 := $(SIM_RUNS) premature
 ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/models/*.v doc/*.rst)
 
-.PHONY: eco $(foreach n,1 2,eco$(n) eco-src-$(n) eco-sim-$(n) eco-prove-$(n) eco-top-$(n) eco-check-scan-$(n) \
+.PHONY: eco $(foreach n,1 2,eco$(n) eco-src-$(n) eco-sim-$(n) eco-prove-$(n) eco-top-$(n) eco-check-scan-$(n) eco-check-views-$(n) \
     signoff-$(PARTITION)_eco$(n) signoff-$(TOP)_eco$(n))
 
 eco: eco1 eco2
@@ -69,14 +69,27 @@ eco-check-scan-$(1): $$(ECO_DIR_$(1))/views/views.done
 	$$(MAKE) --no-print-directory -f tools/checks.mk check-scan QUAD_NETLIST=$$(ECO_DIR_$(1))/views/$(PARTITION).v \
 	    QUAD_CHAINS=$$(ECO_DIR_$(1))/scan_chains.txt CHECKS=$(BUILD)/eco$(1)/checks
 
+# Time the revised partition's hand-off SDC with its views alone, as the base's
+eco-check-views-$(1): $$(ECO_DIR_$(1))/views/views.done
+	$$(MAKE) --no-print-directory check-views VIEWS_LEVELS=$(PARTITION) CHECKS=$(BUILD)/eco$(1)/checks \
+	    VIEWS_NETLIST=$$(ECO_DIR_$(1))/views/{level}.v VIEWS_SPEF=$$(ECO_DIR_$(1))/views/{level}_{corner}.spef \
+	    VIEWS_SDC=$$(ECO_DIR_$(1))/views/{level}.{mode}.{corner}.sdc VIEWS_REFERENCE=$$(ECO_DIR_$(1))/port_slack/{mode}.{corner}.txt
+
 # Hand-off views of the revised partition, as the base's
-$$(ECO_DIR_$(1))/views/views.done: $$(ECO_DIR_$(1))/6_final.gds flow/common/views.tcl constraints/$(PARTITION).shift.sdc
-	mkdir -p $$(@D)
-	grep -v "^set_driving_cell" constraints/$(PARTITION).func.sdc > $$(@D)/$(PARTITION).func.sdc
-	cp constraints/$(PARTITION).shift.sdc $$(@D)/$(PARTITION).shift.sdc
+$$(ECO_DIR_$(1))/views/views.done: $$(ECO_DIR_$(1))/6_final.gds flow/common/views.tcl flow/common/views_sdc.tcl \
+    flow/common/port_slack.tcl tools/hooks/views_sdc.tcl constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	grep -v "^set_driving_cell" constraints/$(PARTITION).func.sdc > $$(ECO_DIR_$(1))/model.func.sdc
 	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views.tcl,views_slow,CORNER=slow)
 	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views.tcl,views_typical,CORNER=typical)
 	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views.tcl,views_fast,CORNER=fast)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views_sdc.tcl,views_sdc_func_slow,CORNER=slow MODE=func)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views_sdc.tcl,views_sdc_shift_slow,CORNER=slow MODE=shift)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views_sdc.tcl,views_sdc_func_typical,CORNER=typical MODE=func)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views_sdc.tcl,views_sdc_shift_typical,CORNER=typical MODE=shift)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views_sdc.tcl,views_sdc_func_fast,CORNER=fast MODE=func)
+	$$(call eco_layout,$(PARTITION),$$(ECO_DIR_$(1)),flow/common/views_sdc.tcl,views_sdc_shift_fast,CORNER=fast MODE=shift)
+	cp $$(ECO_DIR_$(1))/6_final.gds $$(@D)/$(PARTITION).gds
 	touch $$@
 
 # Keep the top's layout, and merge its GDS again with the revised partition's. The merge
@@ -90,6 +103,7 @@ $$(ECO_TOP_DIR_$(1))/6_final.gds: $(BUILD)/$(TOP)/6_final.gds $$(ECO_DIR_$(1))/6
 	BLOCK=$(TOP) BUILD_DIR=$$(@D)/merge/$(TOP) PLATFORM_DIR=$$(PLATFORM_DIR) \
 	    klayout -zz -r flow/common/gds_merge.py > $$(@D)/6_gds.log 2>&1 || { tail -10 $$(@D)/6_gds.log; exit 1; }
 	mv $$(@D)/merge/$(TOP)/6_final.gds $$@
+	mkdir -p $$(@D)/views && cp $$@ $$(@D)/views/$(TOP).gds
 	@echo "eco: $$@ merged with $$(ECO_DIR_$(1))/6_final.gds"
 
 # Sign-off of the revision at both levels

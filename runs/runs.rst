@@ -163,3 +163,13 @@ folder, one page per decision.
      - 0
      - 2,351 partition; 6,314 top's own
      - :doc:`r3_repeat`
+   * - V1
+     - both levels, and the partition of revision 1
+     - hand-off views
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`v1_handoff_sdc`

@@ -8,7 +8,7 @@ read_db $build/6_final.odb
 # Time the block as it is seen from above, without driving cells on its ports, which the
 # model would count into every arc
 set ::clock_tree_built 1
-read_sdc $views/$block.func.sdc
+read_sdc $build/model.func.sdc
 set_wire_values
 
 # Extract, then write the parasitics and the timing model of this corner
