@@ -14,7 +14,7 @@ set quad_width [ord::dbu_to_microns [$quad_master getWidth]]
 set quad_height [ord::dbu_to_microns [$quad_master getHeight]]
 set die_width [expr {2 * $channel + 2 * $quad_width + $spine}]
 set die_height [expr {3 * $channel + 2 * $quad_height}]
-set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
+set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width + 1e-6) * $site_width}]
 set core_height [expr {floor(($die_height - 2 * $core_margin) / $rail_pitch) * $rail_pitch}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -44,9 +44,10 @@ set east_x [expr {$channel + $quad_width + $spine}]
 set south_y $channel
 set north_y [expr {2 * $channel + $quad_height}]
 # Keep each partition on the site grid and on the M4 and M5 track grids (0.048 um), so
-# that its pins lie on the top's tracks: x on multiples of 0.432 um, y of 0.048 um
+# that its pins lie on the top's tracks: x on multiples of 0.432 um, rounded towards the
+# die's edge so that no edge channel grows past its width, and y on multiples of 0.048 um
 foreach name $quads x [list $west_x $west_x $east_x $east_x] y [list $south_y $north_y $south_y $north_y] {
-    set x [expr {floor($x / 0.432) * 0.432}]
+    set x [expr {$x == $west_x ? floor($x / 0.432 + 1e-6) * 0.432 : ceil($x / 0.432 - 1e-6) * 0.432}]
     set y [expr {round($y / 0.048) * 0.048}]
     place_macro -macro_name $name -location [list [format %.3f $x] [format %.3f $y]] -orientation R0
     puts [format "report: %s R0 at %.3f %.3f" $name $x $y]

@@ -3,9 +3,12 @@
 set block lta_top
 set macro_masters {fakeram_256x128 lta_quad}
 
-# Outline: two columns of partitions beside a central spine, channels round them
+# Outline: two columns of partitions beside a central spine, channels round them. The
+# spine takes 6 um of the width that the die-area goal leaves in hand: at 50 um the merge
+# queues crowded the middle channel's mouth, and one queue's gated branch, routed round a
+# partition's corner, came out 15 ps past the insertion limit.
 set channel 11.88
-set spine 50.0
+set spine 56.0
 set core_margin 1.08
 set site_width 0.054
 set rail_pitch 0.54
