@@ -7,7 +7,9 @@ boundaries and corners, the clock and power plans, and the design's own
 hazards. Each row gives a failing case that was shown on the plan, its
 severity, the fix now in the plan, and the test or run that covers it. Bench
 runs are named by their plusarg, and layout runs by their record in ``runs/``.
-A row marked *open* has a run whose result misses its target.
+A row marked *open* has a run whose result misses its target. Rows G1 to
+G17 come from the review of the re-derived floorplan and the 24-bit timestamp
+port, worked on the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -91,14 +93,15 @@ A row marked *open* has a run whose result misses its target.
        before taps (73 um2), port buffers (39 um2) and SRAM hold buffers
        (108 um2), so the placed partition reads 47.4%.
      - serious
-     - The macro arrangement sets the core width and the 1.5:1 aspect its
-       height, utilization is measured on the routed partition, and the
-       top's die is built from the partition's outline. Synthesis gives about
-       12,500 cells instead of 26,000, so the partition now reads below the
-       target, and reaching it would need a west band narrower than 40 um or
-       more logic than the function needs.
-     - Utilization check of the floorplan script on the routed partition.
-       The first partition layout run (Q1) read 40.9%, and run R2 reads 40.92% (open).
+     - Utilization is measured on the routed partition, and the top's die is
+       built from the partition's outline. Synthesis gives about 12,500 cells
+       instead of 26,000, which left the first plan's 40.5 um band and 9 um
+       aisles at 40.9%. The outline is re-derived from 46%: each pin aisle
+       from its SRAM's 139 pins (4.32 um) and the band from what the SRAM
+       pairs leave (43.74 um), in an 85.86 um by 129.6 um core.
+     - Utilization check of the floorplan script on the routed partition:
+       40.92% in run R2 on the first plan, 47.20% in run A1 and in the
+       sign-off run R4 on the re-derived floorplan (passes)
    * - R10
      - Entries 0 and 1 are stored and entry 2 is written, so the read of
        entry 0 and the write of entry 2 meet in the even bank, and the stream
@@ -120,8 +123,9 @@ A row marked *open* has a run whose result misses its target.
      - Each west-column channel carries about 210 signals, not 175, once the
        timestamp and scan signals are counted.
      - minor
-     - The channel counts are corrected in the plan.
-     - Top runs T1 and T2: the crowded middle channel was relieved by spreading the east ports over three channels. Since Q4 the top routes with no violation only with three density caps at the middle channel (R2)
+     - The channel counts are corrected in the plan. Since the timestamp port
+       carries 24 bits (F), each west-column channel carries about 194.
+     - Top runs T1 and T2: the crowded middle channel was relieved by spreading the east ports over three channels. Since Q4 the top routes with no violation only with three density caps at the middle channel (R2, A1)
    * - A
      - A lane locks, steps through three tap settings and then drops lock.
        Records exist for the first two steps only, so the errors counted at
@@ -171,3 +175,146 @@ A row marked *open* has a run whose result misses its target.
      - ``test=stream``, which measures the drain rate through ``evt_ready``
        gaps of odd and even length (1.000 records per ready cycle with a
        backlog)
+   * - F
+     - The top stages all 48 timestamp bits to every partition, but a
+       partition records only bits 23:0. Bits 47:24 of the first stage and of
+       each partition's copy are 120 flops, and their 96 wires to the
+       partitions' pins serve nothing, half of them in the west column's
+       channels.
+     - minor
+     - ``ts_value`` is 24 bits, and the lane stage carries only bits 23:0.
+       The top keeps its 48-bit count for the events.
+     - ``test=timestamp``, records and events across the wrap of bits 23:0
+       (passes, and fails with bit 23 dropped from one partition's copy)
+   * - G1
+     - Each east-column register slice leaves the middle of its partition's
+       east edge, 72 um from both the edge channel and the middle channel.
+       Through an edge channel to a decode at the spine's middle it is about
+       321 um, over the 220 ps output and 250 ps input allowances at 1 ps/um,
+       while two slices in the middle channel would take it to 420 of its 324
+       tracks.
+     - serious
+     - No plan change. The top registers every partition port in its own port
+       registers, which placement puts near the channel mouths, and the router
+       takes each slice through the nearer channel. Pinning the slices to the
+       north end was tried and made the middle channel far worse (A1 record).
+     - Port timing in the sign-off of ``lta_top`` and the flat timing run
+       (R4); top global route of A1 (no edge over its physical tracks)
+   * - G2
+     - The requirements have the top broadcast a 48-bit timestamp, and
+       ``ts_value`` is now 24 bits.
+     - serious
+     - The top keeps the 48-bit count, and every event carries it. A partition
+       receives the 24 bits that its history record holds, and the Interface
+       page states the 14.9 ms wrap of the record's bits. This is a deviation
+       from the requirements' wording, made because bits 47:24 had no reader
+       in a partition.
+     - ``test=timestamp`` (passes)
+   * - G3
+     - The plan does not say where the top registers the returning events.
+       From the south channel's mouth to a merge at the spine's middle is 308
+       to 332 um, 88 to 112 ps over the allowance.
+     - minor
+     - No plan change. The event merge registers the 16 partition event ports
+       in port registers, which placement puts near the mouths.
+     - Port timing in the sign-off of ``lta_top`` (R4)
+   * - G4
+     - The timestamp and reset to a west-column partition's west edge can
+       reach 239 to 275 um when the pin is low on the edge, over the 250 um
+       input allowance.
+     - minor
+     - No plan change. The partition places ``ts_value``, ``rst_core_n`` and
+       ``scan_en`` in the middle 16 um of its west edge, which gives 186 to
+       210 um.
+     - Port timing in the sign-off of ``lta_top`` (R4)
+   * - G5
+     - 3 x 11.88 + 2 x 131.76 = 299.16 um, yet the plan gave a die 298.62 um
+       tall without saying why, so the north channels are 11.34 um. The east
+       partitions were also rounded away from the die's edge, which left the
+       east edge channel 12.26 um wide in A1, over the 12 um limit.
+     - minor
+     - The plan says that the height is rounded down to whole rail pairs. The
+       partitions are now rounded towards the die's edge, which gives an east
+       edge channel of 11.83 um.
+     - Floorplan check of the top (R4)
+   * - G6
+     - The core of 129.6 um was said to be 240 rows, but ASAP7 rows are 0.27
+       um, so it is 480.
+     - minor
+     - Corrected in the plan.
+     - Floorplan script report
+   * - G7
+     - An event lane was counted as 34 signals, though ``evt_valid`` and
+       ``evt_data`` make 33.
+     - minor
+     - The plan says that the 34 include the lane's ``scan_out``, which leaves
+       beside the events.
+     - Floorplan script (pin sides)
+   * - G8
+     - R3 placed 360 um2 in the 9 um west aisle, which would fill 64% of a
+       4.32 um aisle, over the placement density of 0.55.
+     - minor
+     - No plan change. Placement is not held to the old aisle's fill: A1
+       placed 181.5 um2 there (32%), and the aisle's busiest layer is M5 at
+       37.7%.
+     - Run A1, ``scripts/floorplan_regions.py``; partition detailed route with
+       no violation (A1, R4)
+   * - G9
+     - The port table gives 506 pins a partition, 2,024 in all, but the plan
+       quoted 1,960 nets through partition pins.
+     - minor
+     - The figure is the flat timing check's own count of connected partition
+       pins on the new netlist, quoted with its run.
+     - Flat timing check (R4)
+   * - G10
+     - The plan's cell count and its claim that the band is not wire-bound do
+       not say at which search width the partition was measured.
+     - minor
+     - The plan states that every figure is at ``OFFSETS_PER_CYCLE`` = 32, the
+       widest search.
+     - Sizing run S1 and the synthesis of R4
+   * - G11
+     - The channel capacity was quoted for 12 um, but the channels are 11.88
+       um.
+     - minor
+     - Quoted for 11.88 um: 247 M4 and 185 M6 tracks.
+     - None needed
+   * - G12
+     - The spine's parts (16.72 + 9 + 24) add to 49.72 um, not 50.
+     - minor
+     - The logic column is given as about 24 um, the rest of the spine.
+     - None needed
+   * - G13
+     - The middle band was given as 45.55 um, while 129.6 - 84 = 45.6 um.
+     - minor
+     - The plan says why: the SRAM rows' edges sit on the M4 track grid, at y
+       = 43.104 and 88.656 um.
+     - Floorplan script report
+   * - G14
+     - The region table's cells add to 2,351.5 um2, 61.9 um2 short of R3's
+       2,413.4 um2.
+     - minor
+     - The plan says that the regions leave out the taps, which are the
+       difference.
+     - None needed
+   * - G15
+     - The reserve use with the slices at the north end was called four times
+       A1's, but 6,357 / 2,314 is 2.75.
+     - minor
+     - Corrected to nearly three times.
+     - None needed
+   * - G16
+     - ``scan_en`` has port budgets, but the plan says it is held constant in
+       both modes, so no path is timed from it.
+     - minor
+     - No change: the budget covers every port by pattern, and case analysis
+       holds ``scan_en`` at 0 in func and at 1 in shift.
+     - None needed
+   * - G17
+     - The timestamp run idles 2^24 cycles before the wrap. In the sign-off
+       command's bench, which every mutant repeats, it ran for minutes where
+       the other runs take seconds.
+     - minor
+     - The run stays out of the sign-off bench list. It runs in the
+       simulator in ``make sim`` and in CI, in about 8 s.
+     - ``make sim-timestamp`` in CI (passes)

@@ -448,7 +448,9 @@ after the internal core reset is released. A record's timestamp is the
 count in the cycle in which the lane word (or, for a timeout, the empty slot)
 was at the top's ``lane_`` ports. Differences of timestamps are therefore
 exact lane-word times, and the history record's low timestamp bits use the
-same count.
+same count. Those 24 bits wrap every 2^24 cycles, 14.9 ms at 1.125 GHz, so
+match a history record with the events of its step to place it in time.
+The top sends each partition only bits 23:0 on ``ts_value``.
 
 Ordering and loss
 ~~~~~~~~~~~~~~~~~

@@ -313,7 +313,8 @@ wires that nothing read, half of them in the west column's channels. The
 *timestamp* run of the top-level bench idles to just before bits 23:0 wrap
 and then records tap steps on every lane across the wrap, so it sees record
 bit 63 set before the wrap and cleared after it, while the events'
-timestamps go on past 2^24.
+timestamps go on past 2^24. It runs in the simulator (``make sim`` and CI),
+not in the sign-off command's bench list, whose runs every mutant repeats.
 
 The capture FIFO stores even entries in one capture SRAM and odd entries in
 the other, and a write has priority over a read in its bank. Behind the banks
@@ -372,7 +373,7 @@ Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
 
 The partition is a rectangle 1.5 times as tall as it is wide, routed on M1 to
-M6. Its core is 85.86 um by 129.6 um (1,590 sites by 240 rows) inside an
+M6. Its core is 85.86 um by 129.6 um (1,590 sites by 480 rows) inside an
 88.02 um by 131.76 um outline, with a 1.08 um margin on every side.
 
 Lanes enter on the west edge, with local lanes 0 and 1 in the south half and
@@ -411,8 +412,9 @@ the routed partition stays between 46% and 48% while its cell area moves
 between 2,310 um2 and 2,532 um2 (R3's area gives 46.9%). The widths inside
 the core are derived below from what R3 placed and routed in each region
 (``scripts/floorplan_regions.py`` on R3's routed DEF, which gives the cell
-area of each column and each region's routed wire as a share of its
-preferred-direction tracks).
+area of each column, without its 61.9 um2 of taps, and each region's routed
+wire as a share of its preferred-direction tracks). Every figure is at
+``OFFSETS_PER_CYCLE`` = 32, the widest search.
 
 Each pin aisle must let the SRAM's 139 signal pins escape. In the worst case
 every one of them turns north or south in the aisle, on M3 (27.8 tracks per
@@ -435,7 +437,8 @@ and the east aisle comes out at 4.36 um. The spare width lowers the density
 of the wire-heavy search and aligner logic.
 
 The middle band is what the pairs leave between them: 129.6 - 2 x 42 um, or
-45.55 um between the SRAM rows on the M4 track grid, by 33.44 um. R3 placed
+45.55 um between the SRAM rows, whose edges sit on the M4 track grid, by
+33.44 um. R3 placed
 637 um2 of cells under the pairs' columns, which would fill 42% of the new
 middle band, and its wire there used at most 22.1% of any layer's tracks
 (M4). The east strip is the eastern pin aisle, 4.36 um by 129.6 um, and R3
@@ -489,13 +492,22 @@ The spine holds one capture SRAM above and one below the middle, standing
 upright against one side of the spine with its pin edge toward the spine's
 logic column. The FIFO's write and read registers sit in that column, with
 the timestamp, the event merge and the register decode near its middle. The
-spine is 50 um wide: 16.72 um for the SRAM, a 9 um pin aisle, and a 24 um
-logic column.
+spine is 56 um wide: 16.72 um for the SRAM, a 9 um pin aisle, and about
+30 um of logic column. The plan gave it 50 um, and the die-area goal leaves
+about 6 um more in hand for the top's routing. With 50 um, in run A2, one
+merge queue's gated branch was routed round a partition's corner through the
+crowded middle channel and came out 15 ps past the insertion limit, so the
+spine takes those 6 um.
 
 With a partition outline of W by H and channels of 11.88 um, the die is
-2 x 11.88 + 2 W + 50 um wide and 3 x 11.88 + 2 H um tall, rounded to the site
-and rail grids. The 88.02 um by 131.76 um outline gives a die of 249.75 um by
-298.62 um, or 74,580 um2. The die is built from the routed partition's
+2 x 11.88 + 2 W + 56 um wide and 3 x 11.88 + 2 H um tall, rounded to the site
+and rail grids. The 88.02 um by 131.76 um outline gives a die of 255.80 um by
+298.62 um, or 76,386 um2 against the goal of 78,000 um2: the height is rounded
+down to whole rail pairs,
+which leaves the north channels 11.34 um wide. The partitions are placed on
+the 0.432 um grid where sites and tracks meet, rounded towards the die's
+edge, so the west and east edge channels are 11.66 um and 11.83 um and the
+spine 56.27 um. The die is built from the routed partition's
 outline, never from its core.
 
 Lanes 8 to 15, the timestamp for the west column, the reset of the west
@@ -510,7 +522,9 @@ middle channel, and each register slice through whichever channel is nearer.
 The stream reaches the east edge through the middle channel, beside the
 capture FIFO, whose head logic takes ``evt_ready`` without a register. The
 register port leaves through the south channel and the scan outputs through
-the north channel. A 12 um channel has 250 M4 tracks and 187 M6 tracks.
+the north channel. An 11.88 um channel has 247 M4 tracks and 185 M6 tracks.
+Each lane's events take 34 pins on a partition's east edge (``evt_valid``,
+32 bits of ``evt_data`` and the lane's ``scan_out``).
 
 .. list-table::
    :header-rows: 1
@@ -569,17 +583,18 @@ and north sides, and x\ :sub:`d` is the die's east edge.
 Global routing keeps a quarter of each layer's tracks in reserve for the
 detailed router. The top's global route has no gcell edge over its physical
 tracks, but it uses part of that reserve in the middle channel and at its
-mouth. Run A1 brought that use from 2,866 gcell edges and 3,698 tracks (R3)
-to 2,314 edges and 2,531 tracks. The timestamp wires that left the west
-column's channels never ran in these places, and the drop was not traced to
-one cause. Two other
-arrangements were tried at global route (*Runs*, A1 record): the stream
-through the north channel all but emptied the reserve use (237 edges), but
-put 240 um of route between ``evt_ready`` and the FIFO's head logic and
-missed setup by 42 ps, and the register slices at the north end of the
-partitions' east edges with a 55 um spine quadrupled it (6,357 edges),
-because the south partition's slice then ran the whole length of the middle
-channel.
+mouth, and how much varies widely between layouts that differ only a little:
+2,866 gcell edges and 3,698 tracks in R3, 2,314 and 2,531 in A1, and 3,938
+and 5,224 in A3, the layout of the release. Every one of them ends detailed
+routing with no violation. Moving the stream's valid and data to the north
+channel all but emptied the reserve use (237 to 302 edges), but the FIFO's
+head clock gate, which takes ``evt_ready`` without a register, then followed
+the stream's output registers away from the ``evt_ready`` pin and missed
+setup by 42 to 77 ps (*Runs*, records A1 and A2). The register slices at the
+north end of the partitions' east edges, with a 55 um spine, nearly tripled
+it (6,357 edges), because the south partition's slice then ran the whole
+length of the middle channel. The stream therefore stays in the middle
+channel, as the plan has it.
 
 Clocking
 --------
@@ -640,16 +655,17 @@ rail, and the analysis feeds the strap along the pad's length.
      - Bumps
    * - VDD
      - 28.5 + 50 i, i = 0 to 4
-     - 25 + 50 j, j = 0 to 5
+     - 12 + 50 j, j = 0 to 5
      - 30
    * - VSS
      - 33.5 + 50 i, i = 0 to 4
-     - 50 + 50 j, j = 0 to 5
+     - 37 + 50 j, j = 0 to 5
      - 30
 
 The rails alternate every 25 um along a column, and a column of VSS bumps
 stands 5 um east of its VDD column, on the neighbouring strap. Five columns fit
-the 262 um die with the pads inside it. ``scripts/bump_sources.py`` writes these
+the 249.75 um die, and the twelve rows, 275 um from first to last, are centred
+on its 298.62 um height with every pad inside it. ``scripts/bump_sources.py`` writes these
 sites into the top's sign-off configurations, and ``make check-bumps`` fails
 when a configuration differs from the plan.
 

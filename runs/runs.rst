@@ -173,3 +173,53 @@ folder, one page per decision.
      - n/a
      - n/a
      - :doc:`v1_handoff_sdc`
+   * - A1
+     - both, on the partition floorplan re-derived for 46%
+     - GDS of the partition, detailed route of the top
+     - +54.7 partition, +38.0 top *flow*
+     - 0
+     - +16.5 partition, +10.7 top at FF *flow*
+     - 0
+     - 0
+     - 2,385 partition
+     - :doc:`a1_floorplan_46`
+   * - A1b
+     - ``lta_top``, stream through the north channel
+     - detailed route
+     - -41.9 *flow*
+     - -50.5 (on global routes)
+     - +9.8 at FF *flow*
+     - 0
+     - not read
+     - not read
+     - :doc:`a1_floorplan_46`
+   * - A1c
+     - both, register slices at the partitions' north ends, 55 um spine
+     - global route of the top, stopped
+     - +42.9 partition *flow*
+     - 0
+     - +16.5 partition at FF *flow*
+     - 0
+     - not reached
+     - not read
+     - :doc:`a1_floorplan_46`
+   * - A2
+     - ``lta_top``, east column rounded towards the die's edge, and four variants
+     - GDS (A2), detailed route or global route (variants)
+     - +31.3 *flow* (A2); -17.3 to -77.8 (variants)
+     - 0 (A2)
+     - +10.4 at FF *flow* (A2)
+     - 0 (A2); global route failed (regions)
+     - 0 (A2)
+     - not read
+     - :doc:`a2_top_closure`
+   * - A3
+     - ``lta_top``, 56 um spine
+     - GDS, clock check
+     - +15.9 *flow*
+     - 0
+     - +10.8 at FF *flow*
+     - 0
+     - 0
+     - not read
+     - :doc:`a2_top_closure`
