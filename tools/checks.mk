@@ -25,6 +25,10 @@ TOP_NETLIST ?= $(BUILD)/lta_top/views/lta_top.v
 QUAD_SPEF ?= $(BUILD)/lta_quad/views/lta_quad_{role}.spef
 TOP_SPEF ?= $(BUILD)/lta_top/views/lta_top_{role}.spef
 TOP_SDC ?= constraints/lta_top.{mode}.sdc
+# The flat run times the top's ports against the hand-off SDC of each corner, whose budgets
+# count from the mean clock arrival at the top's registers; the helper in the project's SDC
+# would take the mean over the partitions' registers too once the netlist is flat
+FLAT_SDC ?= $(BUILD)/lta_top/views/lta_top.{mode}.{corner}.sdc
 CORNERS ?= SS FF
 CLOCK_CORNERS ?= SS TT FF
 SLVT_QUAD ?= $(BUILD)/lta_quad/6_final.def
@@ -54,7 +58,7 @@ check-clock:
 
 check-flat:
 	$(PYTHON) scripts/check_flat.py --quad-netlist $(QUAD_NETLIST) --top-netlist $(TOP_NETLIST) \
-	    --quad-spef '$(QUAD_SPEF)' --top-spef '$(TOP_SPEF)' --sdc '$(TOP_SDC)' \
+	    --quad-spef '$(QUAD_SPEF)' --top-spef '$(TOP_SPEF)' --sdc '$(FLAT_SDC)' \
 	    --corners $(CORNERS) --work $(CHECKS)/flat
 
 $(CELL_MODELS): scripts/cell_models.py
@@ -133,7 +137,7 @@ check-selftest:
 
 TINY_HIERARCHY = QUAD_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_quad.v TOP_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_top.v \
     QUAD_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_quad.spef TOP_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_top.spef \
-    TOP_SDC='$(CHECK_CASES)/tiny_hierarchy/lta_top.{mode}.sdc'
+    TOP_SDC='$(CHECK_CASES)/tiny_hierarchy/lta_top.{mode}.sdc' FLAT_SDC='$(CHECK_CASES)/tiny_hierarchy/lta_top.{mode}.sdc'
 VIEWS_CASE = VIEWS_LEVELS=lta_quad VIEWS_MODES=func VIEWS_CORNERS=slow CHECKS=$(CHECKS)/selftest \
     VIEWS_NETLIST=$(CHECK_CASES)/tiny_hierarchy/lta_quad.v VIEWS_SPEF=$(CHECK_CASES)/tiny_hierarchy/lta_quad.spef \
     VIEWS_REFERENCE='$(CHECK_CASES)/views_budget/ports.{mode}.{corner}.txt'
