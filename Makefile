@@ -209,7 +209,7 @@ signoff-checks: views-$(PARTITION) views-$(TOP)
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route
 	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan check-views
 	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(FINAL_NETLISTS)"
-	$(if $(wildcard eco/eco.mk),$(foreach n,1 2,$(MAKE) --no-print-directory eco-check-scan-$(n) eco-check-views-$(n) &&) true)
+	$(if $(wildcard eco/eco.mk),$(foreach n,1 2,$(MAKE) --no-print-directory eco-check-scan-$(n) eco-check-clock-$(n) eco-check-views-$(n) &&) true)
 	$(MAKE) --no-print-directory check-selftest
 	@echo "signoff-checks: every target check passed, but those listed open in signoff/pending"
 

@@ -802,8 +802,14 @@ right at the pin. The minimum of 0 ps assumes one clock arrival at both ends,
 so hold across the boundary is judged in the flat timing run across the
 hierarchy, not by the budgets.
 
-The flat run reads each level's own parasitics, and the timer keeps one
-parasitic network for each net. The 1,960 nets that cross a partition pin are
+The flat run times the top's ports against the hand-off SDC of each corner,
+whose budgets count from the mean clock arrival at the top's registers, as
+above. The project's SDC would let the sign-off helper pick the mean over
+every register of the flat netlist, the partitions' included, which comes
+about 18 ps later, and on the release layout ``evt_ready``'s path into the
+FIFO's head clock gate read -2.1 ps there against +3.4 ps from the top's
+registers (run R4). The flat run reads each level's own parasitics, and the
+timer keeps one parasitic network for each net. The 1,960 nets that cross a partition pin are
 therefore timed from the top's side alone, without the wire inside the
 partition. In the partition's slow SPEF (run R3) that wire is at most 0.30 fF
 and 116 ohm on every port but ``scan_en`` (``evt_data[14]`` is the largest),

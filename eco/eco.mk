@@ -11,7 +11,7 @@ ECO_SIM_RUNS_1 := $(SIM_RUNS)
 ECO_SIM_RUNS_2 := $(SIM_RUNS) premature
 ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/models/*.v doc/*.rst)
 
-.PHONY: eco $(foreach n,1 2,eco$(n) eco-src-$(n) eco-sim-$(n) eco-prove-$(n) eco-top-$(n) eco-check-scan-$(n) eco-check-views-$(n) \
+.PHONY: eco $(foreach n,1 2,eco$(n) eco-src-$(n) eco-sim-$(n) eco-prove-$(n) eco-top-$(n) eco-check-scan-$(n) eco-check-clock-$(n) eco-check-views-$(n) \
     signoff-$(PARTITION)_eco$(n) signoff-$(TOP)_eco$(n))
 
 eco: eco1 eco2
@@ -68,6 +68,12 @@ eco-prove-$(1): $$(ECO_DIR_$(1))/6_final.odb $$(ECO_SYNTH_$(1))/1_synth.v
 eco-check-scan-$(1): $$(ECO_DIR_$(1))/views/views.done
 	$$(MAKE) --no-print-directory -f tools/checks.mk check-scan QUAD_NETLIST=$$(ECO_DIR_$(1))/views/$(PARTITION).v \
 	    QUAD_CHAINS=$$(ECO_DIR_$(1))/scan_chains.txt CHECKS=$(BUILD)/eco$(1)/checks
+
+# Clock skew and insertion of the top with the revised partition, whose new flops hang on
+# the base's clock leaves
+eco-check-clock-$(1): $$(ECO_DIR_$(1))/views/views.done
+	$$(MAKE) --no-print-directory -f tools/checks.mk check-clock QUAD_NETLIST=$$(ECO_DIR_$(1))/views/$(PARTITION).v \
+	    QUAD_SPEF='$$(ECO_DIR_$(1))/views/$(PARTITION)_{role}.spef' CHECKS=$(BUILD)/eco$(1)/checks
 
 # Time the revised partition's hand-off SDC with its views alone, as the base's
 eco-check-views-$(1): $$(ECO_DIR_$(1))/views/views.done

@@ -9,6 +9,16 @@ timestamp port (commit ``5ac1f9b``). The layouts were built with ``make route`` 
 threads and then finished, and the commit of this floorplan (``dea7f91``) rebuilt them at
 four threads with the same partition figures.
 
+The RTL change (commit ``5ac1f9b``) has its reason in review finding F: each partition
+records only timestamp bits 23:0, but the top staged all 48 bits to every partition, so
+bits 47:24 of the first stage and of each partition's copy were 120 flops and 96 wires
+that nothing read, half of them in the west column's channels. ``ts_value`` is now 24
+bits wide and the lane stage carries only those bits; the top keeps its 48-bit count
+for the events. The new ``timestamp`` run of the top-level bench records tap steps
+across the wrap of bits 23:0 and passes; with bit 23 dropped from one partition's copy
+it fails on the record read and on the missing bit. The top synthesizes to 16,867 cells
+after the change.
+
 .. image:: images/a1_lta_quad.png
    :alt: Routed partition of run A1
 .. image:: images/a1_lta_top.png

@@ -9,8 +9,13 @@ import sys
 import flat_timing
 
 
+CORNER_NAMES = {"SS": "slow", "TT": "typical", "FF": "fast"}
+
+
 def time_session(mode, corner, options):
-    sdc = options.sdc.format(mode=mode)
+    sdc = options.sdc.format(mode=mode, corner=CORNER_NAMES[corner])
+    if not os.path.isfile(sdc):
+        raise flat_timing.SessionError("flat_%s_%s: no SDC at %s" % (mode, corner, sdc))
     script = flat_timing.preamble(corner, sdc, options.quad_netlist, options.top_netlist, options.quad_spef,
                                   options.top_spef, options.work)
     script += "source %s\n" % os.path.join(flat_timing.ROOT, "scripts", "flat_slack.tcl")
@@ -30,7 +35,7 @@ def main():
     parser.add_argument("--top-netlist", required=True)
     parser.add_argument("--quad-spef", required=True, help="path with {corner} or {role}")
     parser.add_argument("--top-spef", required=True, help="path with {corner} or {role}")
-    parser.add_argument("--sdc", required=True, help="the top's SDC, path with {mode}")
+    parser.add_argument("--sdc", required=True, help="the top's SDC, path with {mode} and maybe {corner}")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--work", required=True)
