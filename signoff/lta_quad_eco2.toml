@@ -47,9 +47,8 @@ reason = "bits 31:30 of each lane's event record are 0 by the specification"
 
 [[allow]]
 what = "unread_input"
-names = ["rs_wdata[24]", "rs_wdata[25]", "rs_wdata[26]", "rs_wdata[27]", "rs_wdata[28]", "rs_wdata[29]", "rs_wdata[30]", "rs_wdata[31]",
-    "ts_value[24]", "ts_value[25]", "ts_value[26]", "ts_value[27]", "ts_value[28]", "ts_value[29]", "ts_value[30]", "ts_value[31]", "ts_value[32]", "ts_value[33]", "ts_value[34]", "ts_value[35]", "ts_value[36]", "ts_value[37]", "ts_value[38]", "ts_value[39]", "ts_value[40]", "ts_value[41]", "ts_value[42]", "ts_value[43]", "ts_value[44]", "ts_value[45]", "ts_value[46]", "ts_value[47]"]
-reason = "bits 31:24 of every partition register are read-only, and records keep only timestamp bits 23:0"
+names = ["rs_wdata[24]", "rs_wdata[25]", "rs_wdata[26]", "rs_wdata[27]", "rs_wdata[28]", "rs_wdata[29]", "rs_wdata[30]", "rs_wdata[31]"]
+reason = "bits 31:24 of every partition register are read-only"
 
 [[inserted]]
 hold = { scan_en = 0 }
