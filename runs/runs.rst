@@ -223,3 +223,13 @@ folder, one page per decision.
      - 0
      - not read
      - :doc:`a2_top_closure`
+   * - R4
+     - all six configurations, release 1.0
+     - sign-off and release bars, from a clean checkout
+     - +66.2 partition, +5.4 top *sign-off*
+     - 0
+     - +10.1 partition, +10.6 top *sign-off*
+     - 0
+     - 0
+     - 2,385 partition; 6,185 top's own
+     - :doc:`r4_release`
