@@ -5,137 +5,177 @@ Integration notes
 partitions placed inside it. It takes the 16 lane words from the SerDes
 wrappers on its west edge and sends the event stream and the register port
 out of its east edge, with the core clock entering at the south-west corner.
-The die is 261.954 um by 316.98 um (run R2) and is set from the routed
-partition, so take the final size from the LEF. This page tells you what you
-need to place the block in the chip. The behaviour at the ports is given in
-the *Interface* page.
+The die is 255.80 um by 298.62 um (run R4) and is set from the routed
+partition's outline, so take the final size from the LEF. This page tells you
+what you need to place and time the block in the chip. The behaviour at the
+ports is given in the *Interface* page, and every figure here names the run
+that gave it (see ``runs/``).
 
 Views
 -----
 
-``make views`` builds the hand-off views from the routed databases, into
-``build/lta_top/views/`` for the block and ``build/lta_quad/views/`` for the partition.
+``make views`` builds the hand-off views from the routed databases into
+``build/LEVEL/views/``, for ``lta_top`` and for ``lta_quad``. The late-change
+revisions get the same set from ``make eco``: the revised partition's views in
+``build/lta_quad_ecoN/views/`` and the revised block's GDS in
+``build/lta_top_ecoN/views/``. Use the ``lta_top`` views to place the block;
+the partition's views are what the top itself was built from.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Content
+     - File
+     - How it is made
    * - GDS
-     - ``lta_top`` with the four partitions merged in (``lta_top.gds``)
+     - ``lta_top.gds``
+     - The router's stream-out, merged in KLayout with the four partitions'
+       GDS and the kit's cell layouts
    * - LEF
-     - Outline, signal pins on their edges, supply pins on M9, and routing
-       obstructions on M1 to M9
+     - ``lta_top.lef``
+     - Abstract written by the router from the final database: outline,
+       signal pins on their edges, supply pins on M9, and obstructions on
+       every layer that the block uses (M1 to M9)
    * - Liberty
-     - Timing of ``lta_top`` at the slow corner (SS, 0.63 V, 100 C), the
-       typical corner and the fast corner (FF, 0.77 V, 0 C), one file each.
-       Each is written in a session with only its own corner loaded, because
-       with several corners loaded the fast view gets the slow clock-to-output
-       and hides hold misses above the block.
+     - ``lta_top_slow.lib``, ``_typical``, ``_fast``
+     - Timing model written by the router's timer from the extracted
+       parasitics, each corner in a session with only that corner loaded,
+       so the fast view carries fast clock-to-output delays
    * - Netlist
-     - Verilog of ``lta_top`` and ``lta_quad`` after routing, with the scan
-       chains stitched
+     - ``lta_top.v``
+     - Verilog after routing, with the scan chains stitched; the partitions
+       are instances of ``lta_quad``, whose netlist is in its own views
    * - SPEF
-     - Extracted parasitics of ``lta_top`` and of ``lta_quad``
+     - ``lta_top_slow.spef``, ``_typical``, ``_fast``
+     - Extracted by the router with the kit's RC rules, one file per corner
    * - SDC
-     - Constraints of ``lta_top`` for the ``func`` and ``shift`` modes at each corner,
-       one file each (``lta_top.func.slow.sdc`` and so on), written by the router's
-       timer after the clock tree. Each file stands alone: it holds SDC commands
-       only, and every port budget is given from the clock pin.
+     - ``lta_top.func.slow.sdc`` and so on, two modes by three corners
+     - Written by the router's timer after the clock tree. Each file stands
+       alone: it holds SDC commands only, and every port budget is given
+       from the clock pin with that corner's clock arrival added
+
+``make check-views`` reads each SDC file in a fresh OpenSTA session with
+nothing but the views of its corner (netlist, SPEF, the kit's cell and SRAM
+Liberty, and for the block the partition's Liberty), and compares the worst
+setup and hold slack through every port with the figures that the router's
+timer gives with the project's own constraints. They must agree within
+0.5 ps. The router credits an output, whose budget counts from one of the
+block's registers, with the clock path that this register shares with the
+launching one, up to 35 ps at ``evt_data[108]`` at SS (run V1). A budget from
+the clock pin can't carry that credit, so the comparison leaves it out, and at
+the outputs the hand-off SDC is up to that much more pessimistic than the
+router's own timing.
+
+Estimates
+~~~~~~~~~
 
 The kit has no layout for the two SRAM macros (``fakeram_256x64`` in the
-partitions and ``fakeram_256x128`` at the top). The GDS refers to them by
-their macro names, and their layout must be merged at chip level. Their
-timing views are typical only, so timing through them is an estimate.
+partitions and ``fakeram_256x128`` at the top), so the GDS refers to them by
+their macro names and their layout must be merged at chip level. Their timing
+views are typical only, and the same typical view is used at every corner.
+These figures therefore rest on estimates:
 
-``make check-views`` reads each SDC file in a fresh OpenSTA session with nothing
-but the views of its corner (netlist, SPEF, the kit's cell and SRAM Liberty, and
-for the block the partition's Liberty), and compares the worst setup and hold
-slack through every port with the figures that the router's timer gives with the
-project's own constraints. They must agree within 0.5 ps. The router credits an
-output, whose budget counts from one of the block's registers, with the clock path
-that this register shares with the launching one, up to 35 ps at ``evt_data[108]``
-at SS (run V1). A budget from the clock pin can't carry that credit, so the
-comparison leaves it out, and at the outputs the hand-off SDC is up to that much
-more pessimistic than the router's own timing.
+* every timing path that starts or ends at an SRAM pin, at SS and FF, which
+  the constraints derate by 10% instead of 5% to cover the missing corners;
+* the SRAMs' share of the static drop, which takes each at a fixed power
+  (see *Power* below);
+* the clock latency of the SRAM clock pins, which the tree treats as one
+  flop's load.
 
 Pins
 ----
+
+Every signal pin sits on the edge that the table gives. Pins on the west and
+east edges are on M4 and M6, and pins on the south edge on M5. The ranges are
+distances from the die's south edge in run R4, with the middle channel
+centred at y = 149.6 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Pins
      - Direction
-     - Width
      - Clock
-     - Edge
-   * - ``clk_core``, ``rst_core_n``
+     - Edge and range (um)
+   * - ``clk_core``
      - in
-     - 1 each
-     - clock, and its asynchronous reset
-     - south-west corner
-   * - ``clk_reg``, ``rst_reg_n``
+     - clock
+     - south edge, 2.0 from the south-west corner, M5
+   * - ``rst_core_n``
      - in
-     - 1 each
-     - clock, and its asynchronous reset
-     - east
-   * - ``lane_valid``, ``lane_data``
-     - in
-     - 16, 1024
+     - its asynchronous reset
+     - west edge, y = 2.9, M4
+   * - ``lane_valid``, ``lane_data`` of lanes 8 and 9
+     - in, 1 and 64 each
      - ``clk_core``
-     - west
-   * - ``evt_valid``, ``evt_data``
-     - out
-     - 1, 128
-     - ``clk_core``
-     - east
-   * - ``evt_ready``
+     - west, 2 to 19.9
+   * - lanes 0 to 3
      - in
-     - 1
      - ``clk_core``
-     - east
-   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``
+     - west, 19.9 to 127.6, beside ``u_quad0``
+   * - lanes 10 to 13, ``scan_en``, ``scan_in``
      - in
-     - 1, 1, 16, 32
+     - ``clk_core`` and shift
+     - west, 127.6 to 171.6, at the middle channel
+   * - lanes 4 to 7
+     - in
+     - ``clk_core``
+     - west, 171.6 to 278.9, beside ``u_quad1``
+   * - lanes 14 and 15
+     - in
+     - ``clk_core``
+     - west, 278.9 to 296.6
+   * - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``, ``clk_reg``, ``rst_reg_n``
+     - in and out, 1, 1, 16, 32, 1, 32
      - ``clk_reg``
-     - east
-   * - ``reg_ack``, ``reg_rdata``
-     - out
-     - 1, 32
-     - ``clk_reg``
-     - east
-   * - ``scan_en``, ``scan_in``
-     - in
-     - 1, 20
-     - both
-     - west
+     - east, 2 to 31.9
+   * - ``evt_valid``, ``evt_data``, ``evt_ready``
+     - out, out, in, 1, 128, 1
+     - ``clk_core``
+     - east, 124.6 to 174.6, at the middle channel
    * - ``scan_out``
-     - out
-     - 20
-     - both
-     - east
+     - out, 20
+     - shift
+     - east, 266.7 to 296.6
 
 Every signal port is timed with a ``BUFx2`` driving it and a 10 fF load. The
 budgets outside the block are 400 ps for the lane inputs, 445 ps for the event
 stream (``evt_ready`` included) and 4 ns for the register port, as the
-*Specification* page, section *Timing budget*, derives.
+*Specification* page, section *Timing budget*, derives. ``evt_ready`` runs
+into the capture FIFO's clock gate without a register, and this path is the
+block's tightest (see *Known weaknesses*), so don't let its 445 ps grow.
 
 Clock latency
 -------------
 
 The port budgets are counted from the mean clock arrival at the top's
-registers, not from the clock pin. Sign-off of run R2 reads that arrival as
-554 ps at SS, 393 ps at TT and 301 ps at FF for ``clk_core``, and as 180 ps,
-126 ps and 96 ps for ``clk_reg``. The chip must therefore clock its
-own registers on the other side of the ``lane_`` and ``evt_`` ports with the
-same latency as that mean arrival, at every corner, and do the same for the
-``reg_`` ports on ``clk_reg``. Any difference between the two latencies adds
-to or takes from the budget one for one, and it moves the hold margin the
-other way. The sign-off report of ``lta_top`` gives the measured latency of
-each clock at each corner. The hand-off SDC of each corner has the router's
-reading of that arrival added to every budget (run V1), so its delays count
-from the clock pin.
+registers, not from the clock pin. The hand-off SDC gives them from the clock
+pin with that arrival added. The chip must clock its own registers on the
+other side of the ``lane_`` and ``evt_`` ports with the same latency as that
+mean arrival, at every corner, and do the same for the ``reg_`` ports on
+``clk_reg``. Any difference between the two latencies adds to or takes from
+the budget one for one, and it moves the hold margin the other way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``, mean arrival at the top's registers, early / late
+     - 504.3 / 587.1
+     - 360.2 / 413.2
+     - 275.8 / 315.4
+   * - ``clk_reg``, mean arrival at the top's registers, early / late
+     - 127.7 / 147.6
+     - 88.4 / 101.8
+     - 66.1 / 75.7
+
+The figures are the arrivals of the register that each corner's hand-off SDC
+counts from, read from the views of run R4: the early arrival sets the hold
+budgets and the late one the setup budgets.
 
 Resets
 ------
@@ -172,13 +212,13 @@ ends of chain ``i``.
      - Flops
      - Clock
    * - 0 to 15
-     - Chain ``4q+c`` is chain ``c`` of ``u_quad<q>``
+     - Chain ``4q+c`` is chain ``c`` of ``u_quad<q>``, 833 or 834 flops
      - ``clk_core``
    * - 16 to 18
-     - The top's core flops
+     - The top's core flops, about 3,020 each
      - ``clk_core``
    * - 19
-     - The top's register-port flops
+     - The top's register-port flops, 87
      - ``clk_reg``
 
 Every chain is built of ASAP7 ``SDFH`` flops, whose only output is inverted.
@@ -188,19 +228,39 @@ every chain, from ``scan_in`` to ``scan_out``, is written beside the netlist.
 Hold ``scan_en`` low in functional mode. With ``scan_en`` high each chain
 shifts one flop per edge of its clock, and in the ``shift`` mode both clocks
 run at up to 100 MHz. Clock gates are open while ``scan_en`` is high. The
-functional outputs are not defined during shift.
+functional outputs are not defined during shift. Every chain flushes in the
+shift simulation of the final netlists (``make check-scan``, run R4), and so
+do those of both revisions.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are on M9, as a mesh of 2 um straps
-every 10 um for each rail, to be fed at bump sites on a 50 um grid for each
-rail: 30 sites a rail on the 262 um by 317 um die. The sites, given in the
-specification's power section, lie on M9 straps of their rail, and each is
-taken as a 16 um pad that joins its strap along its length. The static drop
-limit of 3% per rail is used up inside the block, 1% in the partitions and 2%
-at the top, so the chip must hold the nominal supply at the bump sites. A bump
-plan with other sites, or smaller pads, needs the drop analysis again.
+every 10 um for each rail over M8 straps of the same pitch, to be fed at bump
+sites on a 50 um grid for each rail. There are 30 sites a rail: VDD at
+x = 28.5 + 50 i and y = 12 + 50 j, VSS at x = 33.5 + 50 i and y = 37 + 50 j,
+for i = 0 to 4 and j = 0 to 5. Each site lies on an M9 strap of its rail and
+is taken as a 16 um pad that joins its strap along its length. The
+partitions' grids (M1 and M2 rails, M5 and M6 straps) join the top's M7
+straps through the partitions' M6 supply pins.
+
+The static drop limit of 3% per rail is shared between the levels, 1% in the
+partitions and 2% at the top, so the chip must hold the nominal supply at
+the bump sites. A bump plan with other sites, or smaller pads, needs the drop
+analysis again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - Static drop, run R4
+   * - ``lta_quad``
+     - 1% per rail
+     - 0.44%
+   * - ``lta_top``
+     - 2% per rail
+     - 1.58%
 
 The drop analysis takes each SRAM at a fixed power.
 
@@ -219,3 +279,27 @@ The drop analysis takes each SRAM at a fixed power.
      - 5 mW
      - 2
      - 10 mW
+
+Known weaknesses
+----------------
+
+These pass every check but have little in hand, and a change near them must
+be judged at the layout, not only at the timing reports.
+
+* ``evt_ready`` runs into the capture FIFO's head clock gate without a
+  register, and that gate's clock arrives about 200 ps before the mean
+  arrival that the 445 ps budget counts from. The path keeps +3.4 ps at SS
+  across the flat hierarchy (run R4). Don't lengthen the route to
+  ``evt_ready`` outside the block beyond its budget.
+* The insertion delay from ``clk_core`` has 5.8 ps in hand (589.2 ps against
+  595 ps at SS), with the event merge's gated branches and the partitions'
+  SRAM clock pins the latest sinks.
+* The top's middle channel is crowded. Its global route uses part of the
+  routing reserve there (3,938 gcell edges), though it routes with no
+  violation, so a change to the block's east ports must be checked at the
+  block's detailed routing.
+* ``ts_value`` carries 24 bits, so the history records' timestamps wrap every
+  14.9 ms; the events carry the whole 48-bit count.
+* The hand-off SDC is up to 35 ps more pessimistic than the block's own
+  timing at the outputs (see *Views*).
+* Timing through the SRAMs rests on their typical views (see *Estimates*).

@@ -475,7 +475,9 @@ placed 106 um2 of cells in its 9 um strip, 19% of the new strip.
 The first plan kept a 40.5 um band and 9 um aisles, sized for the 26,000
 cells first estimated. With the corrected 12,500 cells that floorplan routed
 at 40.92%, and those two widths were the only reason the core could not
-shrink. Run A1 (*Runs*) is the first layout on this floorplan.
+shrink. Run A1 (*Runs*) is the first layout on this floorplan, and the
+release run R4 reads the same: 2,443.6 um2 of routed cells (taps included)
+and 2,809.0 um2 of SRAMs over the 11,127.5 um2 core, or 47.20%.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -626,7 +628,12 @@ The merge queues' 64 clock gates each drive 79 flops spread over
 the spine, so their branches are the deepest of the top and set its insertion
 delay. The top's tree is therefore built from ``BUFx6f``, ``BUFx8`` and
 ``BUFx12`` only. With ``BUFx4`` allowed, its ``BUFx4`` stages behind a gate
-took 48 to 66 ps each, and the latest sink arrived at 602 ps (run R2).
+took 48 to 66 ps each, and the latest sink arrived at 602 ps (run R2). On the
+re-derived floorplan with a 50 um spine, queues of the east column's lanes
+drifted into its channels and one gated branch came out at 609.5 ps (run A2).
+With the 56 um spine of the release (R4) the latest sink is a partition's SRAM
+clock pin at 589.2 ps at SS, 5.8 ps inside the limit, and the skew across the
+hierarchy is 69.6 ps.
 
 ``clk_reg`` has its own small tree from the east edge to the register
 crossing, its synchronizers and the top's ``clk_reg`` scan chain.
@@ -664,7 +671,7 @@ rail, and the analysis feeds the strap along the pad's length.
 
 The rails alternate every 25 um along a column, and a column of VSS bumps
 stands 5 um east of its VDD column, on the neighbouring strap. Five columns fit
-the 249.75 um die, and the twelve rows, 275 um from first to last, are centred
+the 255.80 um die, and the twelve rows, 275 um from first to last, are centred
 on its 298.62 um height with every pad inside it. ``scripts/bump_sources.py`` writes these
 sites into the top's sign-off configurations, and ``make check-bumps`` fails
 when a configuration differs from the plan.
