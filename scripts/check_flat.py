@@ -25,8 +25,10 @@ def time_session(mode, corner, options):
         results[side] = (float(worst), float(total))
     if set(results) != {"setup", "hold"}:
         raise flat_timing.SessionError("flat_%s_%s: no slack in the log" % (mode, corner))
-    endpoints = re.findall(r"^Endpoint: (\S+)", text, re.M)
-    return results, endpoints, crossing
+    paths = {}
+    for side, slack, startpoint, endpoint in re.findall(r"^WORST (setup|hold) (\S+) (\S+) (\S+)$", text, re.M):
+        paths[side] = (float(slack), startpoint, endpoint)
+    return results, paths, crossing
 
 
 def main():
@@ -50,18 +52,27 @@ def main():
         print("  timing %d sessions in %s" % (len(jobs), options.work))
         for (mode, corner), job in jobs.items():
             try:
-                results, endpoints, crossing = job.result()
+                results, paths, crossing = job.result()
             except (flat_timing.SessionError, OSError, ValueError) as error:
                 print("  %-5s %-2s error: %s" % (mode, corner, error))
                 passed = False
                 continue
-            for index, side in enumerate(("setup", "hold")):
+            for side in ("setup", "hold"):
                 worst, total = results[side]
                 # A slack past 1e29 means that nothing was timed.
                 ok = 0 <= worst < 1e29
-                endpoint = endpoints[index] if index < len(endpoints) else "no path"
-                print("  %-5s %-2s %-5s worst %9.1f ps, total %10.1f ps, at %s %s"
-                      % (mode, corner, side, worst, total, endpoint, "ok" if ok else "FAIL"))
+                if side not in paths:
+                    where = "no path"
+                    ok = False
+                else:
+                    slack, startpoint, endpoint = paths[side]
+                    where = "at %s from %s" % (endpoint, startpoint)
+                    # Fail a named path whose slack is not the worst, because it would point at the wrong place.
+                    if abs(slack - worst) > 0.1:
+                        where += ", whose slack %.1f ps is not the worst" % slack
+                        ok = False
+                print("  %-5s %-2s %-5s worst %9.1f ps, total %10.1f ps, %s %s"
+                      % (mode, corner, side, worst, total, where, "ok" if ok else "FAIL"))
                 passed &= ok
             print("  %-5s %-2s note: %d nets through partition pins carry the top's parasitics only" % (mode, corner, crossing))
     print("check-flat: %s" % ("PASS" if passed else "FAIL"))
