@@ -123,6 +123,10 @@ check-selftest:
 	    SLVT_QUAD=$(CHECK_CASES)/slvt_heavy/lta_quad.v SLVT_TOP=$(CHECK_CASES)/slvt_heavy/lta_top.v)
 	$(call expect_failure,clock,all .*skew.*FAIL,check-clock $(TINY_HIERARCHY) CHECKS=$(CHECKS)/selftest)
 	$(call expect_failure,flat,shift SS setup.*FAIL,check-flat $(TINY_HIERARCHY) CHECKS=$(CHECKS)/selftest)
+	$(call expect_failure,flat_worst_setup,func *SS setup .* at q\[3\] from u_quad3/u_second/QN FAIL,check-flat \
+	    $(TINY_HIERARCHY) FLAT_SDC=$(CHECK_CASES)/flat_worst_group/lta_top.sdc CHECKS=$(CHECKS)/selftest)
+	$(call expect_failure,flat_worst_hold,func *SS hold .* at u_quad3/u_first/D from d FAIL,check-flat \
+	    $(TINY_HIERARCHY) FLAT_SDC=$(CHECK_CASES)/flat_worst_group/lta_top.sdc CHECKS=$(CHECKS)/selftest)
 	$(call expect_failure,reset,reset_check: FAIL,check-reset RESET_RTL=$(CHECK_CASES)/reset_unknown/lta_top.v \
 	    CHECKS=$(CHECKS)/selftest)
 	$(call expect_failure,scan,chain 7.*FAIL,check-scan SCAN_NETLISTS=$(CHECK_CASES)/scan_long_chain/lta_top.v \
