@@ -727,6 +727,124 @@ mode both clocks run at 100 MHz. Apply both resets after a scan operation.
 The chains are stitched by placement after the first global placement, and
 their order is written out for the shift simulation.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small functional change can be made
+in a metal-only revision with the base layers unchanged. The mix follows the
+changes that a register-mapped analyzer most often needs. A sticky register bit
+with write-one-to-clear takes a flop, an inverter, an OR or NAND for the clear,
+an AO21 for set-or-hold and an AND for the synchronous reset. A counter or
+compare bit takes an XOR and an AND or NOR. A read-mux term takes an AO21, and
+an inverted or gated enable an inverter, a NAND or a NOR. A write-data bit that
+must meet the port's minimum budget needs delay buffers. One set holds enough
+for two or three such bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - In a set
+     - Use
+   * - ``SDFHx1`` scan flop
+     - 3
+     - Register bits
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - Enables, clears, decodes
+   * - ``AND2x2``
+     - 3
+     - Synchronous reset, enables
+   * - ``OR2x2``
+     - 2
+     - Clears, merges
+   * - ``AO21x1``
+     - 3
+     - Set-or-hold, read-mux terms
+   * - ``AOI21x1``, ``OAI21x1``, ``XOR2x2``
+     - 1 each
+     - Inverted terms, counters and compares
+   * - ``INVx1``
+     - 2
+     - The true value of a flop, whose only output is inverted
+   * - ``BUFx2``, ``HB1xp67``
+     - 1 and 2
+     - Buffering, hold delay on port paths
+   * - ``TIELOx1``
+     - 1
+     - Ties every input of the set
+
+A set is 24 cells. Each level has eight sets (192 cells): 1.5% of the
+partition's 12,790 synthesized cells and 1.1% of the top's 16,861. Counted
+against placed cells, which include the repair buffers, the shares are 1.2%
+of 15,570 and 0.4% of about 43,000.
+
+The flops are scan flops on the free-running clock of the logic that they
+serve, joined before the clock tree is built, so the tree gives them their own
+leaves. Their data input is tied low by the set's tie cell and their scan
+enable joins the enable tree. They are stitched into the scan chains like every
+other flop, so a metal-only change rewires only their data input and their
+output and neither the tree nor the chains change. The gates have every input
+tied low and the output open, and the flow keeps them and the tie cells from
+removal (``dont_touch``). The flops are left free, because the clock tree
+builder stops on a flop that it may not touch. No spare has a reset, so a
+change builds a synchronous reset from the partition's ``reset_n`` with an AND.
+
+Each set is placed at the centre of the instances where changes land:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sets
+     - Placed at
+   * - ``lta_quad``
+     - ``lane0`` to ``lane3``
+     - The registers of the lane's lock, field decoder and pair-checker
+       direction
+   * - ``lta_quad``
+     - ``slice0`` to ``slice3``
+     - The register slice's registers in four bands from south to north, at
+       the east strip beside the register pins
+   * - ``lta_top``
+     - ``decode0`` to ``decode2``
+     - The register decode's own registers in three bands, inside the spine
+   * - ``lta_top``
+     - ``merge0`` to ``merge4``
+     - The event merge's registers in five bands, inside the spine
+
+The partition's sets are made after the first global placement and held in
+place while the rest is placed again for timing. The top's sets are added to
+the routed top before fill, because any earlier they changed its placement
+and clock tree, on which the slack of ``evt_ready`` depends (see the run
+record R5). Each top set goes on the emptiest spot within 15 um of its band's
+centre, inside the spine's middle 32 um and outside the middle channel's
+mouth (the band from 13 um south of the channel to 12 um north of it). Its
+flops hang on the nearest free-running leaf of the built tree and join a chain
+just ahead of a flop on that leaf, and only the nets that the spares touch
+are routed again.
+
+The farthest register of a lane's lock logic lies 25.6 um (Manhattan) from
+its lane's set, because the set sits at the centre of the lock, the field
+decoder and the pair checker together. A change on the one-cycle lock path
+that takes a spare gate there adds about 51 um of wire and one gate. The
+lock-acquired revision gives the cost at the slow corner: its event-register
+outputs of about 13 fF took 55 ps more than one of 5 fF, and each spare gate
+40 to 55 ps. That is about 100 ps, within the 179 ps that the lock path keeps
+above a tenth of the period at placement (267.8 ps, run R5).
+
+The lock-acquired change (C stepping) is the revision that proves the spares.
+It uses 50 of the partition's spares at the register slice and changes only
+M1 to M4 and the vias V1 to V3. Each lane takes two flops (the sticky bit and
+its clear data), a NOR2 for the set, an OR2 for the clear, an inverter for
+the true value, an AO21 and an AND2 for the next state, an AO21 for the read
+data, and two delay buffers, a buffer and an AND2 with joined inputs on the
+write-data bit, which hold its minimum budget. A NOR2 and an AND2 select the
+status read for all four lanes, held low in reset like the read-data
+register. Nets that only gain a pin keep their wiring and get a stub from the
+new pins to the nearest piece of it on M2 to M4. Nets that lose a pin are
+routed again whole, and the script stops if one of them had wiring above M4.
+
 Timing budget
 -------------
 

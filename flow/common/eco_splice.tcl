@@ -509,6 +509,7 @@ proc eco_join_scan_enable {port} {
                 set best_distance $distance
             }
         }
+        $best setDoNotTouch 0
         $term connect $best
         eco_touch $best
     }

@@ -4,12 +4,24 @@ source flow/lta_quad/setup.tcl
 read_db $build/2_floorplan.odb
 read_constraints func
 
-# Place once for the scan order, then stitch the chains
+# Place once for the scan order and the spare sets, then stitch the chains
 global_placement -density $place_density
+source flow/common/spares.tcl
+spares_hold FIRM
 source flow/common/scan_stitch.tcl
+
+# Hold the scan enable tree as stitched. Timing repair otherwise hangs several leaves'
+# loads on one rebuffer, and the enable, constant under case analysis, shows no slew
+# for repair to see.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match scan_enable_* [$inst getName]]} {
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+}
 
 # Place again for timing, with the chains
 global_placement -timing_driven -density $place_density
+spares_hold PLACED
 estimate_parasitics -placement
 puts "report: global placement, setup WNS [format %.1f [sta::worst_slack -max]] ps"
 

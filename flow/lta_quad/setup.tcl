@@ -38,4 +38,14 @@ set scan_chains {clk_core 4}
 set scan_first_port 0
 set scan_skip {}
 
+# Spare sets (specification, Spare cells): one among each lane's lock, field decoder and
+# pair-checker direction, and four along the register slice from south to north
+set spare_sets {
+    lane0 {g_lane[0].u_lane.u_lock.* g_lane[0].u_lane.u_decoder.* g_pair[0].u_pair.g_direction[0].*} 1
+    lane1 {g_lane[1].u_lane.u_lock.* g_lane[1].u_lane.u_decoder.* g_pair[0].u_pair.g_direction[1].*} 1
+    lane2 {g_lane[2].u_lane.u_lock.* g_lane[2].u_lane.u_decoder.* g_pair[2].u_pair.g_direction[0].*} 1
+    lane3 {g_lane[3].u_lane.u_lock.* g_lane[3].u_lane.u_decoder.* g_pair[2].u_pair.g_direction[1].*} 1
+    slice {u_reg_slice.*} 4
+}
+
 source flow/common/setup.tcl

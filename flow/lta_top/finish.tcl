@@ -5,6 +5,54 @@ read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints func
 
+# Add the spare sets to the routed top, in the spine's middle and out of the middle
+# channel's mouth, each on the emptiest spot near its band's centre. Placed any earlier,
+# they moved the top's closure, whose slack on evt_ready is small. Their flops hang on
+# the nearest free-running leaf and join a chain ahead of a flop on that leaf, and only
+# the nets that they touch are routed again.
+source flow/common/eco_splice.tcl
+set block_db [ord::get_db_block]
+set quad_master [[ord::get_db] findMaster lta_quad]
+set quad_width [ord::dbu_to_microns [$quad_master getWidth]]
+set quad_height [ord::dbu_to_microns [$quad_master getHeight]]
+set spine_west [expr {$channel + $quad_width}]
+set spine_east [expr {$spine_west + $spine}]
+set channel_south [expr {$channel + $quad_height}]
+set channel_north [expr {$channel_south + $channel}]
+set die_height [ord::dbu_to_microns [[$block_db getDieArea] yMax]]
+set spare_region [list [expr {$spine_west + 12}] [expr {$channel + 4}] [expr {$spine_east - 12}] [expr {$die_height - $channel - 4}]]
+set spare_keepout [list [expr {$channel_south - 13}] [expr {$channel_north + 12}]]
+set spare_leaves [eco_clock_leaves clk_core]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -start_incremental
+source flow/common/spares.tcl
+set eco_new_insts [lsearch -all -inline -glob [lmap inst $spare_insts { expr {[string match *_flop_* [$inst getName]] ? $inst : ""} }] ?*]
+eco_stitch $build/scan_chains_placed.txt $build/scan_chains.txt
+
+# Legalize the spares alone, and route their nets
+set locked {}
+foreach inst [$block_db getInsts] {
+    if {[string match spare_* [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block_db getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    foreach term [$inst getITerms] {
+        if {[$term getSigType] ni {POWER GROUND}} {
+            eco_touch [$term getNet]
+        }
+    }
+}
+eco_route $build/6_spares_drc.rpt
+puts "report: spares routed, [detailed_route_num_drvs] violations"
+
 # Fill the rows with decap and filler cells of every Vt
 set fillers {}
 foreach vt {R L SL} {

@@ -27,9 +27,11 @@ foreach {x1 y1 x2 y2 density} [list \
     lappend density_caps $blockage
 }
 
-# Place once for the scan order, then stitch the chains
+# Place once for the scan order, then stitch the chains. The spares join them at the
+# finish, from this stage's list.
 global_placement -density $place_density
 source flow/common/scan_stitch.tcl
+file copy -force $build/scan_chains.txt $build/scan_chains_placed.txt
 
 # Place again for timing and room for routes, with the chains: the spine's middle,
 # where both columns' channels meet it, is the most crowded place of the top

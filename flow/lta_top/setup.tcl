@@ -44,4 +44,14 @@ set scan_chains {clk_core 3 clk_reg 1}
 set scan_first_port 16
 set scan_skip {*.meta$*}
 
+# Spare sets (specification, Spare cells): three along the register decode and five
+# along the event merge and its queues, from south to north, each on the emptiest spot
+# of the spine's middle within 15 um of its band's centre
+set spare_sets {
+    decode {u_decode.read_data_q* u_decode.state* u_decode.ready* u_decode.write_q* u_decode.event_enable_q* u_decode.overflow_clear_q* u_decode.time_high_q* u_decode.address_q*} 3
+    merge {u_merge.*} 5
+}
+set spare_bin 2.16
+set spare_radius 15.0
+
 source flow/common/setup.tcl
