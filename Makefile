@@ -71,10 +71,10 @@ endef
 # Scripts read by each layout stage
 common_scripts = flow/common/setup.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
 floorplan_scripts = $(common_scripts) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl
-place_scripts = $(common_scripts) flow/$(1)/place.tcl flow/common/scan_stitch.tcl
+place_scripts = $(common_scripts) flow/$(1)/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl
 cts_scripts = $(common_scripts) flow/$(1)/cts.tcl flow/common/clock.tcl
 route_scripts = $(common_scripts) flow/$(1)/route.tcl tools/hooks/route.tcl
-final_scripts = $(common_scripts) flow/$(1)/finish.tcl flow/common/gds_merge.py
+final_scripts = $(common_scripts) flow/$(1)/finish.tcl flow/common/spares.tcl flow/common/eco_splice.tcl flow/common/gds_merge.py
 picture = QT_QPA_PLATFORM=offscreen BLOCK=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
     openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/$(2)_picture.log 2>&1 \
     || { tail -5 $(BUILD)/$(1)/$(2)_picture.log; exit 1; }
@@ -172,7 +172,7 @@ ci:
 	@echo "ci: every step passed"
 
 # The top's sign-off feed points must match the bump plan
-BUMP_CONFIGS ?= signoff/$(TOP).toml signoff/$(TOP)_eco1.toml signoff/$(TOP)_eco2.toml
+BUMP_CONFIGS ?= signoff/$(TOP).toml signoff/$(TOP)_eco1.toml signoff/$(TOP)_eco2.toml signoff/$(TOP)_eco3.toml
 .PHONY: check-bumps
 check-bumps:
 	python3 scripts/bump_sources.py --check $(BUMP_CONFIGS)
@@ -209,14 +209,14 @@ signoff-checks: views-$(PARTITION) views-$(TOP)
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route
 	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan check-views
 	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(FINAL_NETLISTS)"
-	$(if $(wildcard eco/eco.mk),$(foreach n,1 2,$(MAKE) --no-print-directory eco-check-scan-$(n) eco-check-clock-$(n) eco-check-views-$(n) &&) true)
+	$(if $(wildcard eco/eco.mk),$(foreach n,1 2 3,$(MAKE) --no-print-directory eco-check-scan-$(n) eco-check-clock-$(n) eco-check-views-$(n) &&) true)
 	$(MAKE) --no-print-directory check-selftest
 	@echo "signoff-checks: every target check passed, but those listed open in signoff/pending"
 
 # Sign-off of every level, and of each late change where its rules are present.
 # SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
-ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2,signoff-$(TOP)_eco$(n)))
+ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2 3,signoff-$(TOP)_eco$(n)))
 signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF)
 signoff-%: $(BUILD)/%/views/views.done
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)

@@ -5,16 +5,19 @@ include tools/eco.mk
 ECO_BASE := $(BUILD)/$(PARTITION)
 ECO_PATCH_1 := eco/eco1_lock_rule.patch
 ECO_PATCH_2 := eco/eco2_premature.patch
+ECO_PATCH_3 := eco/eco3_lock_acquired.patch
 ECO_LANE_PLUSARGS_1 := +lock_markers=3 +drop_misses=4
 ECO_LANE_PLUSARGS_2 := $(LANE_PLUSARGS)
 ECO_SIM_RUNS_1 := $(SIM_RUNS)
 ECO_SIM_RUNS_2 := $(SIM_RUNS) premature
+ECO_LANE_PLUSARGS_3 := $(LANE_PLUSARGS)
+ECO_SIM_RUNS_3 := $(SIM_RUNS) lock_acquired
 ECO_SOURCES := $(wildcard rtl/*.v tb/*.sv tb/models/*.v doc/*.rst)
 
-.PHONY: eco $(foreach n,1 2,eco$(n) eco-src-$(n) eco-sim-$(n) eco-prove-$(n) eco-top-$(n) eco-check-scan-$(n) eco-check-clock-$(n) eco-check-views-$(n) \
+.PHONY: eco $(foreach n,1 2 3,eco$(n) eco-src-$(n) eco-sim-$(n) eco-prove-$(n) eco-top-$(n) eco-check-scan-$(n) eco-check-clock-$(n) eco-check-views-$(n) \
     signoff-$(PARTITION)_eco$(n) signoff-$(TOP)_eco$(n))
 
-eco: eco1 eco2
+eco: eco1 eco2 eco3
 
 # Rules of one revision: $(call eco_revision,N)
 define eco_revision
@@ -47,13 +50,6 @@ eco-sim-$(1): $$(ECO_SRC_$(1))/patched.stamp
 $$(ECO_SYNTH_$(1))/1_synth.v: $$(ECO_SRC_$(1))/patched.stamp designs/$(PARTITION)_eco$(1).json \
     constraints/$(PARTITION).func.sdc tools/synth.tcl tools/eco.mk
 	$$(call eco_synthesize,$(PARTITION),$$(@D),$$(ECO_RTL_$(1)),constraints/$(PARTITION).func.sdc,$$(MACRO_LIBS_$(PARTITION)),$$(call macro_lefs,$(PARTITION)),$$(RESETS_$(PARTITION)))
-
-# Change the routed base, fill it and write the database, DEF and netlist
-$$(ECO_DIR_$(1))/6_final.odb: $$(ECO_BASE)/6_final.gds $$(ECO_NETLIST_$(1)) $$(ECO_SYNTH_$(1))/1_synth.v \
-    flow/$(PARTITION)/eco$(1).tcl flow/common/eco_splice.tcl flow/common/setup.tcl flow/$(PARTITION)/setup.tcl \
-    constraints/$(PARTITION).func.sdc
-	$$(call eco_layout,$(PARTITION),$$(@D),flow/$(PARTITION)/eco$(1).tcl,eco$(1),\
-	    ECO_BASE=$$(ECO_BASE) ECO_NETLIST=$$(ECO_NETLIST_$(1)))
 
 $$(ECO_DIR_$(1))/6_final.gds: $$(ECO_DIR_$(1))/6_final.odb flow/common/gds_merge.py
 	BLOCK=$(PARTITION) BUILD_DIR=$$(@D) PLATFORM_DIR=$$(PLATFORM_DIR) \
@@ -119,6 +115,50 @@ signoff-$(TOP)_eco$(1): $$(ECO_TOP_DIR_$(1))/6_final.gds signoff-$(PARTITION)_ec
 	signoff run signoff/$(TOP)_eco$(1).toml $(SIGNOFF_FLAGS)
 endef
 
+# The lock rule and the premature flags change the routed base with new cells, fill it
+# and write the database, DEF and netlist
+define eco_cells_rule
+$$(ECO_DIR_$(1))/6_final.odb: $$(ECO_BASE)/6_final.gds $$(ECO_NETLIST_$(1)) $$(ECO_SYNTH_$(1))/1_synth.v \
+    flow/$(PARTITION)/eco$(1).tcl flow/common/eco_splice.tcl flow/common/setup.tcl flow/$(PARTITION)/setup.tcl \
+    constraints/$(PARTITION).func.sdc
+	$$(call eco_layout,$(PARTITION),$$(@D),flow/$(PARTITION)/eco$(1).tcl,eco$(1),\
+	    ECO_BASE=$$(ECO_BASE) ECO_NETLIST=$$(ECO_NETLIST_$(1)))
+endef
+
+# The lock-acquired change rewires the base's spares by metal only: find the nets that
+# it taps, rewire, route the changed nets on M2 to M4 with every other wire held, splice
+# the routes into the base's DEF and check the whole. An attempt whose routes break a
+# rule passes over the spares at the fault in the next.
+ECO_METAL_INPUTS := flow/$(PARTITION)/eco3.tcl flow/$(PARTITION)/eco3_finish.tcl flow/common/eco_metal_route.tcl \
+    flow/common/eco_splice.tcl flow/common/setup.tcl flow/$(PARTITION)/setup.tcl constraints/$(PARTITION).func.sdc \
+    scripts/eco_nets.py scripts/def_splice.py eco/eco3_nets.txt
+ECO_METAL_ENV = BLOCK=$(PARTITION) BUILD_DIR=$(ECO_DIR_3) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS)
+$(BUILD)/$(PARTITION)_eco3/6_final.odb: $(ECO_BASE)/6_final.gds $(ECO_METAL_INPUTS)
+	rm -rf $(@D) && mkdir -p $(@D)
+	cp $(ECO_BASE)/scan_chains.txt $(@D)/scan_chains.txt
+	python3 -B scripts/eco_nets.py --netlist $(ECO_BASE)/6_final.v --liberty $(SLOW_LIBS) \
+	    --targets eco/eco3_nets.txt --sparse 'u_reg_slice.address*' --out $(@D)/candidates.tcl > $(@D)/eco_nets.log 2>&1 \
+	    || { cat $(@D)/eco_nets.log; exit 1; }
+	grep "^eco_nets: .*:" $(@D)/eco_nets.log
+	@for attempt in 1 2 3; do \
+	    echo "eco: metal-only attempt $$attempt"; \
+	    $(ECO_METAL_ENV) ECO_BASE=$(ECO_BASE) ECO_CANDIDATES=$(@D)/candidates.tcl \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(PARTITION)/eco3.tcl > $(@D)/eco3.log 2>&1 \
+	        || { tail -20 $(@D)/eco3.log; exit 1; }; \
+	    grep -h "^report:" $(@D)/eco3.log; \
+	    $(ECO_METAL_ENV) ECO_DEF=$(@D)/eco_edit.def ECO_NETS=$(@D)/eco_nets.txt ECO_STUBS=$(@D)/eco_stubs.txt \
+	        ECO_ROUTED=$(@D)/eco_routed.def \
+	        $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/common/eco_metal_route.tcl > $(@D)/eco_route.log 2>&1 \
+	        || { tail -20 $(@D)/eco_route.log; exit 1; }; \
+	    grep -h "^report:" $(@D)/eco_route.log; \
+	    python3 -B scripts/def_splice.py $(@D)/eco_edit.def $(@D)/eco_routed.def $(@D)/eco_nets.txt $(@D)/6_final.def \
+	        --stubs $(@D)/eco_stubs.txt > $(@D)/splice.log 2>&1 || { tail -20 $(@D)/splice.log; exit 1; }; \
+	    tail -2 $(@D)/splice.log; \
+	    if $(ECO_METAL_ENV) $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit flow/$(PARTITION)/eco3_finish.tcl \
+	        > $(@D)/6_final.log 2>&1; then grep -h "^report:" $(@D)/6_final.log; exit 0; fi; \
+	    grep -h "^report:\|^Error" $(@D)/6_final.log; \
+	done; echo "eco: no attempt of the metal-only change routed clean"; exit 1
+
 # The lock rule swaps the threshold module that the revised synthesis wrote
 ECO_NETLIST_1 = $(BUILD)/eco1/$(PARTITION)/1_synth.v
 
@@ -127,4 +167,5 @@ ECO_NETLIST_2 = $(BUILD)/eco2/splice/1_synth.v
 $(BUILD)/eco2/splice/1_synth.v: eco/eco2_premature_splice.v constraints/$(PARTITION).func.sdc tools/synth.tcl tools/eco.mk
 	$(call eco_synthesize,lta_premature_splice,$(@D),eco/eco2_premature_splice.v,constraints/$(PARTITION).func.sdc,,,)
 
-$(foreach n,1 2,$(eval $(call eco_revision,$(n))))
+$(foreach n,1 2 3,$(eval $(call eco_revision,$(n))))
+$(foreach n,1 2,$(eval $(call eco_cells_rule,$(n))))
