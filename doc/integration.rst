@@ -212,10 +212,10 @@ ends of chain ``i``.
      - Flops
      - Clock
    * - 0 to 15
-     - Chain ``4q+c`` is chain ``c`` of ``u_quad<q>``, 833 or 834 flops
+     - Chain ``4q+c`` is chain ``c`` of ``u_quad<q>``, 839 or 840 flops
      - ``clk_core``
    * - 16 to 18
-     - The top's core flops, about 3,020 each
+     - The top's core flops, 3,024 to 3,030 each
      - ``clk_core``
    * - 19
      - The top's register-port flops, 87
@@ -230,7 +230,8 @@ shifts one flop per edge of its clock, and in the ``shift`` mode both clocks
 run at up to 100 MHz. Clock gates are open while ``scan_en`` is high. The
 functional outputs are not defined during shift. Every chain flushes in the
 shift simulation of the final netlists (``make check-scan``, run R4), and so
-do those of both revisions.
+do those of the three revisions. The spare flops are chain members like any
+other (24 in each partition's chains and 24 in the top's core chains).
 
 Power
 -----
@@ -279,6 +280,52 @@ The drop analysis takes each SRAM at a fixed power.
      - 5 mW
      - 2
      - 10 mW
+
+Spare cells and metal-only revisions
+------------------------------------
+
+Both levels carry spare cells, so that a small functional change can be made
+in a metal-only revision with the base layers unchanged. Each level has eight
+sets of 24 cells (specification, *Spare cells*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Sets and where they lie
+   * - ``lta_quad``
+     - ``lane0`` to ``lane3``, among each lane's lock, field decoder and
+       pair-checker logic, and ``slice0`` to ``slice3`` beside the register
+       slice at the east strip
+   * - ``lta_top``
+     - ``decode0`` to ``decode2`` beside the register decode and ``merge0`` to
+       ``merge4`` beside the event merge, all in the spine
+
+A set holds three ``SDFHx1`` scan flops, two each of ``NAND2x1``, ``NOR2x1``,
+``OR2x2``, ``INVx1`` and ``HB1xp67``, three each of ``AND2x2`` and
+``AO21x1``, one each of ``AOI21x1``, ``OAI21x1``, ``XOR2x2`` and ``BUFx2``,
+and a ``TIELOx1`` that ties every input. Instances are named
+``spare_SET_KIND_N``. The flops sit on free-running leaves of the clock tree
+and in the scan chains, so their clock, scan input and scan output stay as
+they are in a change. Every other pin of a spare is tied low or open.
+
+A metal-only change rewires spare inputs and outputs to nets of the base and
+routes only the changed nets. The lock-acquired revision (C stepping) shows
+how: it rewires 50 spares at the register slice and changes M1 to M4 and the
+vias V1 to V3, with every cell in its place and M5, M6, V4 and V5 as in the
+base (``make eco3``, sign-off configurations ``lta_quad_eco3`` and
+``lta_top_eco3``). The top is the same block in every revision. Only the
+partition's GDS and views change, so for a revision you replace the
+``lta_quad`` views and the merged GDS from ``build/lta_top_ecoN/views/``.
+
+The revision adds the lock-acquired bits to each partition's ``STATUS``
+register (bits 27:24, one per local lane). A bit is set when its lane gains
+lock, stays set until software writes a one to it, and reads 0 after reset. A
+write of one in the cycle of a new lock leaves the bit set. Software that
+reads ``STATUS`` and writes back what it read sees every lock that a lane
+gained since the last read, also one that was lost again. The top passes
+write-data and read-data bits 27:24 to and from each partition unchanged, so
+the revision needs no change at the top.
 
 Known weaknesses
 ----------------

@@ -725,7 +725,9 @@ Clock gates are ASAP7 ``ICG`` cells behind a wrapper, with the test enable
 tied to ``scan_en``, so flops behind a closed gate still shift. In ``shift``
 mode both clocks run at 100 MHz. Apply both resets after a scan operation.
 The chains are stitched by placement after the first global placement, and
-their order is written out for the shift simulation.
+their order is written out for the shift simulation. With the spare flops
+(24 a level), each partition's four chains hold 839 or 840 flops and the
+top's core chains 3,024 to 3,030; the register-port chain keeps 87.
 
 Spare cells
 -----------
