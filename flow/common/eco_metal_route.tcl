@@ -43,8 +43,10 @@ if {![dict size $changed]} {
 puts "eco: [dict size $changed] changed nets to route on $eco_layers"
 
 # Read the tapped nets: existing nets that gain loads keep their wiring, which becomes
-# special shapes of their own, and only a stub from the new loads to the nearest piece
-# of that wiring within the range is routed. That piece is made a pin of the net, and
+# special shapes of their own, and only a stub from the new loads to the nearest via of
+# that wiring within the range is routed. The via's metal is made a pin of the net, so
+# that the stub ends on a node of the old wiring, which extraction joins; a stub that
+# ends in the middle of an old segment reads as an open there. That pin and
 # the old pins are let go, in this session alone: an old pin under its own frozen
 # wiring has no access point left.
 set stubs [dict create]
@@ -107,12 +109,24 @@ foreach net [$block getNets] {
     }
     $iterator begin $wire
     while {[$iterator next $shape]} {
-        if {[info exists stub_distance] && ![$shape isVia]} {
-            set level [[$shape getTechLayer] getRoutingLevel]
+        if {[info exists stub_distance] && [$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            set origin [$via getBBox]
+            set via_x [expr {[$shape xMin] - [$origin xMin]}]
+            set via_y [expr {[$shape yMin] - [$origin yMin]}]
             set distance [expr {abs(([$shape xMin] + [$shape xMax]) / 2 - $target_x) + abs(([$shape yMin] + [$shape yMax]) / 2 - $target_y)}]
-            if {$level >= $bottom_level && $level <= $top_level && ($stub_distance < 0 || $distance < $stub_distance)} {
-                set stub_distance $distance
-                set stub_box [list [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            foreach box [$via getBoxes] {
+                set layer [$box getTechLayer]
+                if {[$layer getType] ne "ROUTING"} continue
+                set level [$layer getRoutingLevel]
+                if {$level >= $bottom_level && $level <= $top_level && ($stub_distance < 0 || $distance < $stub_distance)} {
+                    set stub_distance $distance
+                    set stub_box [list $layer [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+                        [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+                }
             }
         }
         if {[$shape isVia]} {
