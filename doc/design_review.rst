@@ -9,7 +9,10 @@ severity, the fix now in the plan, and the test or run that covers it. Bench
 runs are named by their plusarg, and layout runs by their record in ``runs/``.
 A row marked *open* has a run whose result misses its target. Rows G1 to
 G17 come from the review of the re-derived floorplan and the 24-bit timestamp
-port, worked on the requirements and the changed plan alone.
+port, worked on the requirements and the changed plan alone. Rows S1 to S11
+come from the review of the spare cells and the lock-acquired change (C
+stepping), worked the same way, and rows H1 and H2 from the review of release
+1.0.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +321,106 @@ port, worked on the requirements and the changed plan alone.
      - The run stays out of the sign-off bench list. It runs in the
        simulator in ``make sim`` and in CI, in about 8 s.
      - ``make sim-timestamp`` in CI (passes)
+   * - S1
+     - The lock-acquired change takes 50 of the register slice's 96 spare
+       cells, all of its delay buffers and buffers. A second change of the
+       same size there would have to take the lane sets' delay cells and
+       flops, 40 to 50 um away.
+     - major
+     - The plan gives what the slice sets keep after the change (42 cells
+       and the ties) and says that the lane sets stay untouched. More slice
+       sets would change the base again; the share is listed as a weakness.
+     - Specification, *Spare cells*; ``make eco3`` counts the spares used
+       (run R5)
+   * - S2
+     - The lock-path argument took its costs from short local nets and
+       compared them with the placement margin. With 51 um of detour, one
+       gate costs 100 to 160 ps, and the routed lock path keeps only 48.3 ps.
+     - major
+     - Corrected: a spare gate does not fit on the one-cycle lock path. The
+       lane sets serve changes beside it, and a change inside it needs new
+       cells placed on it, in a revision that changes the base layers.
+     - *open* as a weakness; routed lock slack from run R5
+   * - S3
+     - The set logic's distances and net lengths were not given, and the
+       register pins' aisle leaves little room on M1 to M4.
+     - minor
+     - The change's cells are all in the slice sets, beside the read-data
+       register; its longest new net is 13.9 um (the shared status read
+       select), 214 um of new wire in all.
+     - ``make eco3``, routed with no violation on M2 to M4 (run R5)
+   * - S4
+     - Nothing showed that the frozen top carries write-data bits 27:24 to
+       the partitions. No register took write bits 31:24 in the base, so the
+       top could have dropped them, and the bits could then never be cleared.
+     - major
+     - The top's RTL passes all 32 write-data and read-data bits, its netlist
+       connects bits 27:24 of every partition, and the sign-off command
+       proves the top's netlist equal to its RTL with the partitions compared
+       at their pins.
+     - ``lta_top_eco3`` sign-off: the gate-level bench runs lock_acquired,
+       whose clears fail if a bit is dropped (run R5)
+   * - S5
+     - The hold delay on the write-data bits had no figures.
+     - minor
+     - The chain adds about 50 ps at FF and keeps +14 ps; the base's other
+       write-data bits keep +17.8 ps.
+     - ``lta_quad_eco3`` sign-off, hold at FF (run R5)
+   * - S6
+     - Chain lengths and parity with the spares, and those of each revision,
+       were not given.
+     - minor
+     - Given: 839 or 840 flops in each partition chain, 3,024 to 3,030 in the
+       top's core chains. The lock-rule and lock-acquired revisions keep
+       these lengths, and the B stepping adds its four flops. The shift
+       simulation reads each chain's length and parity from its order file.
+     - ``check-scan`` and ``eco-check-scan-N`` (run R5)
+   * - S7
+     - No clock figures were given with the spare flops on the leaves.
+     - major
+     - The clock check reads insertion and skew with the spares in place.
+     - ``check-clock`` and ``eco-check-clock-N`` (run R5)
+   * - S8
+     - Software can't tell the C stepping from the base: the block's ID is
+       in the frozen top, and a clear bit reads the same in both.
+     - major
+     - No change in the block, whose bits 31:28 must read 0. The interface
+       says that ID is the same in every stepping and that the chip's own
+       revision register gives the stepping.
+     - None needed (document)
+   * - S9
+     - The cycle in which a bit sets was not given, and a held event bit
+       could defeat a clear.
+     - minor
+     - The bit sets two cycles after ``LANE_STATE`` bit 5 rises, from the
+       event register's lock change, which lasts one cycle.
+     - lock_acquired times a lock into the cycle of a clearing write, and a
+       write one cycle earlier (run R5)
+   * - S10
+     - A lock gained between the read and the clearing write is lost if
+       software writes ones to every bit.
+     - minor
+     - The interface tells you to clear with the value that you read.
+     - None needed (document)
+   * - S11
+     - The late-change text still said that every change adds cells beside
+       the lock-lost bits, and did not say that the C stepping leaves out the
+       B stepping's bits.
+     - minor
+     - Corrected in the revision's specification and interface text.
+     - None needed
+   * - H1
+     - The README called release 1.0 tagged ``v1.0``, but the repository
+       keeps no tags.
+     - minor
+     - Each release is named by its commit in the README's release table.
+     - None needed
+   * - H2
+     - The flat timing check judged the worst slack over all path groups but
+       named the first group's endpoint, so R4's record pointed at a reset
+       synchronizer instead of the FIFO head's clock gate.
+     - minor
+     - The check sorts the paths by slack over every group, names the worst
+       path's endpoint and startpoint, and fails a named path whose slack is
+       not the worst.
+     - ``check-selftest`` case flat_worst_group, which the old code fails

@@ -828,12 +828,17 @@ are routed again.
 
 The farthest register of a lane's lock logic lies 25.6 um (Manhattan) from
 its lane's set, because the set sits at the centre of the lock, the field
-decoder and the pair checker together. A change on the one-cycle lock path
-that takes a spare gate there adds about 51 um of wire and one gate. The
-lock-acquired revision gives the cost at the slow corner: its event-register
-outputs of about 13 fF took 55 ps more than one of 5 fF, and each spare gate
-40 to 55 ps. That is about 100 ps, within the 179 ps that the lock path keeps
-above a tenth of the period at placement (267.8 ps, run R5).
+decoder and the pair checker together. A gate taken there for a change on the
+one-cycle lock path adds about 51 um of wire and the gate. At the slow corner
+that costs 100 to 160 ps: in the lock-acquired revision an event-register
+output of about 13 fF took 55 ps more than one of 5 fF, each spare gate 40 to
+55 ps, and repeated wire costs about 1 ps/um. The lock path keeps 192.9 ps at
+placement, 104 ps above the tenth of the period that it must keep there, but
+only 48.3 ps once routed (extracted, run R5). A spare gate therefore does not
+fit on the lock path itself. The lane sets serve changes beside it (the lock
+result, the miss and marker counts as read, the decoder's flags), and a change
+inside the one-cycle path needs new cells placed on it, as the lock-rule
+change has, in a revision that changes the base layers.
 
 The lock-acquired change (C stepping) is the revision that proves the spares.
 It uses 50 of the partition's spares at the register slice and changes only
@@ -846,6 +851,16 @@ status read for all four lanes, held low in reset like the read-data
 register. Nets that only gain a pin keep their wiring and get a stub from the
 new pins to the nearest piece of it on M2 to M4. Nets that lose a pin are
 routed again whole, and the script stops if one of them had wiring above M4.
+The write-data chain adds about 50 ps at the fast corner, which holds the
+clear-data flops, whose leaves come 26 ps after the mean, at +14 ps (the
+base's other write-data bits keep +17.8 ps, run R4).
+
+After the change the register slice's four sets keep 42 of their 92 cells
+besides the tie cells: four flops, eight NAND2, three NOR2, three AND2, four
+each of OR2, AO21, AOI21, OAI21, XOR2 and inverters, but no delay buffer or
+buffer. A second change of the same size at the register slice would take the
+lane sets' delay buffers and flops, 40 to 50 um away. The lane sets are
+untouched.
 
 Timing budget
 -------------
