@@ -109,7 +109,7 @@ $$(ECO_TOP_DIR_$(1))/6_final.gds: $(BUILD)/$(TOP)/6_final.gds $$(ECO_DIR_$(1))/6
 	@echo "eco: $$@ merged with $$(ECO_DIR_$(1))/6_final.gds"
 
 # Sign-off of the revision at both levels
-signoff-$(PARTITION)_eco$(1): $$(ECO_DIR_$(1))/views/views.done
+signoff-$(PARTITION)_eco$(1): $$(ECO_DIR_$(1))/views/views.done $$(ECO_SYNTH_$(1))/1_synth.v
 	signoff run signoff/$(PARTITION)_eco$(1).toml $(SIGNOFF_FLAGS)
 signoff-$(TOP)_eco$(1): $$(ECO_TOP_DIR_$(1))/6_final.gds signoff-$(PARTITION)_eco$(1)
 	signoff run signoff/$(TOP)_eco$(1).toml $(SIGNOFF_FLAGS)
