@@ -331,7 +331,7 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
        and the ties) and says that the lane sets stay untouched. More slice
        sets would change the base again; the share is listed as a weakness.
      - Specification, *Spare cells*; ``make eco3`` counts the spares used
-       (run R5)
+       (run R6)
    * - S2
      - The lock-path argument took its costs from short local nets and
        compared them with the placement margin. With 51 um of detour, one
@@ -340,7 +340,7 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
      - Corrected: a spare gate does not fit on the one-cycle lock path. The
        lane sets serve changes beside it, and a change inside it needs new
        cells placed on it, in a revision that changes the base layers.
-     - *open* as a weakness; routed lock slack from run R5
+     - *open* as a weakness; routed lock slack from run R6
    * - S3
      - The set logic's distances and net lengths were not given, and the
        register pins' aisle leaves little room on M1 to M4.
@@ -348,7 +348,7 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
      - The change's cells are all in the slice sets, beside the read-data
        register; its longest new net is 13.9 um (the shared status read
        select), 214 um of new wire in all.
-     - ``make eco3``, routed with no violation on M2 to M4 (run R5)
+     - ``make eco3``, routed with no violation on M2 to M4 (run R6)
    * - S4
      - Nothing showed that the frozen top carries write-data bits 27:24 to
        the partitions. No register took write bits 31:24 in the base, so the
@@ -359,13 +359,15 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
        proves the top's netlist equal to its RTL with the partitions compared
        at their pins.
      - ``lta_top_eco3`` sign-off: the gate-level bench runs lock_acquired,
-       whose clears fail if a bit is dropped (run R5)
+       whose clears fail if a bit is dropped, and passes. The paths' timing
+       does not: *open*, -350.3 ps at SS, because the base never timed them
+       (run R6, ``signoff/pending``)
    * - S5
      - The hold delay on the write-data bits had no figures.
      - minor
      - The chain adds about 50 ps at FF and keeps +14 ps; the base's other
        write-data bits keep +17.8 ps.
-     - ``lta_quad_eco3`` sign-off, hold at FF (run R5)
+     - ``lta_quad_eco3`` sign-off, hold at FF (run R6)
    * - S6
      - Chain lengths and parity with the spares, and those of each revision,
        were not given.
@@ -374,12 +376,12 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
        top's core chains. The lock-rule and lock-acquired revisions keep
        these lengths, and the B stepping adds its four flops. The shift
        simulation reads each chain's length and parity from its order file.
-     - ``check-scan`` and ``eco-check-scan-N`` (run R5)
+     - ``check-scan`` and ``eco-check-scan-N`` (run R6)
    * - S7
      - No clock figures were given with the spare flops on the leaves.
      - major
      - The clock check reads insertion and skew with the spares in place.
-     - ``check-clock`` and ``eco-check-clock-N`` (run R5)
+     - ``check-clock`` and ``eco-check-clock-N`` (run R6)
    * - S8
      - Software can't tell the C stepping from the base: the block's ID is
        in the frozen top, and a clear bit reads the same in both.
@@ -395,7 +397,7 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
      - The bit sets two cycles after ``LANE_STATE`` bit 5 rises, from the
        event register's lock change, which lasts one cycle.
      - lock_acquired times a lock into the cycle of a clearing write, and a
-       write one cycle earlier (run R5)
+       write one cycle earlier (run R6)
    * - S10
      - A lock gained between the read and the clearing write is lost if
        software writes ones to every bit.

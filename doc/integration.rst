@@ -5,7 +5,7 @@ Integration notes
 partitions placed inside it. It takes the 16 lane words from the SerDes
 wrappers on its west edge and sends the event stream and the register port
 out of its east edge, with the core clock entering at the south-west corner.
-The die is 255.80 um by 298.62 um (run R4) and is set from the routed
+The die is 255.80 um by 298.62 um (run R6) and is set from the routed
 partition's outline, so take the final size from the LEF. This page tells you
 what you need to place and time the block in the chip. The behaviour at the
 ports is given in the *Interface* page, and every figure here names the run
@@ -87,7 +87,7 @@ Pins
 
 Every signal pin sits on the edge that the table gives. Pins on the west and
 east edges are on M4 and M6, and pins on the south edge on M5. The ranges are
-distances from the die's south edge in run R4, with the middle channel
+distances from the die's south edge in runs R4 and R6, with the middle channel
 centred at y = 149.6 um.
 
 .. list-table::
@@ -165,16 +165,16 @@ the budget one for one, and it moves the hold margin the other way.
      - TT (ps)
      - FF (ps)
    * - ``clk_core``, mean arrival at the top's registers, early / late
-     - 504.3 / 587.1
-     - 360.2 / 413.2
-     - 275.8 / 315.4
+     - 489.8 / 570.2
+     - 350.1 / 403.9
+     - 270.4 / 308.7
    * - ``clk_reg``, mean arrival at the top's registers, early / late
-     - 127.7 / 147.6
-     - 88.4 / 101.8
-     - 66.1 / 75.7
+     - 147.4 / 170.7
+     - 102.5 / 118.8
+     - 77.2 / 89.2
 
 The figures are the arrivals of the register that each corner's hand-off SDC
-counts from, read from the views of run R4: the early arrival sets the hold
+counts from, read from the views of run R6: the early arrival sets the hold
 budgets and the late one the setup budgets.
 
 Resets
@@ -229,7 +229,7 @@ Hold ``scan_en`` low in functional mode. With ``scan_en`` high each chain
 shifts one flop per edge of its clock, and in the ``shift`` mode both clocks
 run at up to 100 MHz. Clock gates are open while ``scan_en`` is high. The
 functional outputs are not defined during shift. Every chain flushes in the
-shift simulation of the final netlists (``make check-scan``, run R4), and so
+shift simulation of the final netlists (``make check-scan``, run R6), and so
 do those of the three revisions. The spare flops are chain members like any
 other (24 in each partition's chains and 24 in the top's core chains).
 
@@ -334,17 +334,19 @@ These pass every check but have little in hand, and a change near them must
 be judged at the layout, not only at the timing reports.
 
 * ``evt_ready`` runs into the capture FIFO's head clock gate without a
-  register, and that gate's clock arrives about 200 ps before the mean
-  arrival that the 445 ps budget counts from. The path keeps +3.4 ps at SS
-  across the flat hierarchy (run R4). Don't lengthen the route to
-  ``evt_ready`` outside the block beyond its budget.
-* The insertion delay from ``clk_core`` has 5.8 ps in hand (589.2 ps against
-  595 ps at SS), with the event merge's gated branches and the partitions'
-  SRAM clock pins the latest sinks.
+  register, and that gate's clock arrives about 190 ps before the mean
+  arrival that the 445 ps budget counts from. The gate is the SLVT flavour
+  for its shorter enable setup. The block keeps +35.8 ps of setup in sign-off
+  and +9.1 ps at SS across the flat hierarchy, where the worst path is now
+  the FIFO head's output ``evt_data[15]`` (run R6). Don't lengthen the
+  routes to ``evt_ready`` or from ``evt_data`` outside the block beyond
+  their budget.
 * The top's middle channel is crowded. Its global route uses part of the
-  routing reserve there (3,938 gcell edges), though it routes with no
-  violation, so a change to the block's east ports must be checked at the
-  block's detailed routing.
+  routing reserve there, though it routes with no violation, so a change to
+  the block's east ports must be checked at the block's detailed routing.
+* In the lock-acquired revision (C stepping) the write-data bits 27:24 reach
+  the partitions too late at SS (-350.3 ps, run R6), because the base never
+  timed them. That revision is not signed off.
 * ``ts_value`` carries 24 bits, so the history records' timestamps wrap every
   14.9 ms; the events carry the whole 48-bit count.
 * The hand-off SDC is up to 35 ps more pessimistic than the block's own

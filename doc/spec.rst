@@ -819,7 +819,7 @@ The partition's sets are made after the first global placement and held in
 place while the rest is placed again for timing. The top's sets are added to
 the routed top before fill, because any earlier they changed its placement
 and clock tree, on which the slack of ``evt_ready`` depends (see the run
-record R5). Each top set goes on the emptiest spot within 15 um of its band's
+record A4). Each top set goes on the emptiest spot within 15 um of its band's
 centre, inside the spine's middle 32 um and outside the middle channel's
 mouth (the band from 13 um south of the channel to 12 um north of it). Its
 flops hang on the nearest free-running leaf of the built tree and join a chain
@@ -834,7 +834,7 @@ that costs 100 to 160 ps: in the lock-acquired revision an event-register
 output of about 13 fF took 55 ps more than one of 5 fF, each spare gate 40 to
 55 ps, and repeated wire costs about 1 ps/um. The lock path keeps 192.9 ps at
 placement, 104 ps above the tenth of the period that it must keep there, but
-only 48.3 ps once routed (extracted, run R5). A spare gate therefore does not
+only 48.3 ps once routed (extracted, run R6). A spare gate therefore does not
 fit on the lock path itself. The lane sets serve changes beside it (the lock
 result, the miss and marker counts as read, the decoder's flags), and a change
 inside the one-cycle path needs new cells placed on it, as the lock-rule

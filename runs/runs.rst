@@ -233,3 +233,33 @@ folder, one page per decision.
      - 0
      - 2,385 partition; 6,185 top's own
      - :doc:`r4_release`
+   * - A4
+     - both, spare cells; top closure with them (T1 to T10)
+     - GDS of both levels, flat check
+     - +39.7 partition *sign-off*; -717.9 to +19.0 top *flow*
+     - 0 (T6, T9, T10)
+     - +9.7 top at FF *flow* (T10)
+     - 0
+     - 0
+     - not read
+     - :doc:`a4_spares`
+   * - R5
+     - all eight configurations, release 1.1, first attempt
+     - stopped at the lock-acquired revision's sign-off (no design files)
+     - as R6
+     - 0
+     - as R6
+     - 0
+     - 0
+     - as R6
+     - :doc:`r6_release`
+   * - R6
+     - all eight configurations, release 1.1
+     - sign-off and release bars, from a clean checkout
+     - +39.7 partition, +35.8 top; -350.3 ``lta_top_eco3`` *sign-off*
+     - 0 but ``lta_top_eco3``
+     - +15.7 partition, +9.6 top *sign-off*
+     - 0
+     - 0
+     - 2,412 partition; 6,158 top's own
+     - :doc:`r6_release`
