@@ -255,13 +255,13 @@ analysis again.
 
    * - Level
      - Limit
-     - Static drop, run R4
+     - Static drop, run R6
    * - ``lta_quad``
      - 1% per rail
      - 0.44%
    * - ``lta_top``
      - 2% per rail
-     - 1.58%
+     - 1.59%
 
 The drop analysis takes each SRAM at a fixed power.
 

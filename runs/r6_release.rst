@@ -122,5 +122,5 @@ the router's port slacks.
 
 The project's equivalence proofs (``make eco-prove-N``) were run on netlists identical to
 R6's (the same bytes, built in the working folder at the same thread count): all three
-revisions proved. CI (``.ci/run`` with an empty ``HOME``, on a fresh clone of
-``6158ec8``, whose flow is R6's) passed in 13 minutes 54 seconds.
+revisions proved. CI (``.ci/run`` with an empty ``HOME``, on a fresh clone of ``9e702f5``, whose flow is
+R6's) passed in 14 minutes 21 seconds.
