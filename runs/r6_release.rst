@@ -37,7 +37,17 @@ The release bars, each ``signoff run signoff/NAME.toml --release`` in turn:
 
 .. code-block:: text
 
-R6_RELEASE
+   SIGNOFF PASS lta_quad: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults      (304 s)
+   SIGNOFF PASS lta_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults               (793 s)
+   SIGNOFF PASS lta_quad_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults         (300 s)
+   SIGNOFF PASS lta_top_eco1: 30 passed; not applicable: frozen, antenna, rebuilt, faults          (610 s)
+   SIGNOFF PASS lta_quad_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults         (295 s)
+   SIGNOFF PASS lta_top_eco2: 30 passed; not applicable: frozen, antenna, rebuilt, faults          (663 s)
+   SIGNOFF PASS lta_quad_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults         (285 s)
+   SIGNOFF FAIL lta_top_eco3 (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, rebuilt, faults (668 s)
+
+The eight release runs took 65 minutes in all. Each of the seven that pass compared its
+figures with the ones that R6 had just recorded (``record`` passes).
 
 The open item
 -------------
