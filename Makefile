@@ -163,6 +163,7 @@ ci:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(PARTITION)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(TOP)
 	$(MAKE) --no-print-directory sim-timestamp
+	$(MAKE) --no-print-directory prove-multicycle
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def -j $(THREADS) --out $(CI_OUT)/$(PARTITION).early
 	$(MAKE) --no-print-directory synth-$(TOP) QUAD_BLACKBOX=1
@@ -182,6 +183,25 @@ MARGINS_LOG ?= $(BUILD)/$(PARTITION)/3_place.log
 .PHONY: check-margins
 check-margins:
 	python3 -B scripts/check_margins.py --log $(MARGINS_LOG) --pending signoff/pending
+
+# The two-cycle setup exception of the lock-acquired revision's top
+# (constraints/lta_top_eco3.func.sdc) rests on this proof: the register decode and the
+# revised register slice, with write-data bits 27:24 arriving up to two periods late, for
+# each partition, a cover of a clearing write, and a bad case of three periods that must fail
+MULTICYCLE_DIR := $(BUILD)/formal/wdata_multicycle
+MULTICYCLE_SLICE := $(BUILD)/eco3/src/rtl/lta_reg_slice.v
+.PHONY: prove-multicycle
+prove-multicycle: $(BUILD)/eco3/src/patched.stamp formal/wdata_multicycle.sby formal/wdata_multicycle.sv \
+    formal/clock.v formal/clock_gate_model.v
+	rm -rf $(MULTICYCLE_DIR) && mkdir -p $(MULTICYCLE_DIR)
+	sed -e 's#@ROOT@#$(CURDIR)#g' -e 's#@ECO3_SLICE@#$(abspath $(MULTICYCLE_SLICE))#g' formal/wdata_multicycle.sby \
+	    > $(MULTICYCLE_DIR)/wdata_multicycle.sby
+	cd $(MULTICYCLE_DIR) && TMPDIR=/tmp sby -f wdata_multicycle.sby > sby.log 2>&1; status=$$?; \
+	    grep "DONE" sby.log; \
+	    passed=$$(grep -c "\] DONE (PASS, rc=0)" sby.log); failed=$$(grep -c "_selftest\] DONE (FAIL, rc=0)" sby.log); \
+	    if [ $$status -ne 0 ] || [ "$$passed" != 5 ] || [ "$$failed" != 1 ]; then \
+	        echo "prove-multicycle: not proved (exit $$status, $$passed of 5 tasks passed, bad case failed $$failed of 1)"; exit 1; fi
+	@echo "prove-multicycle: write-data bits 27:24 may take two periods in every partition; three fail as they must"
 
 # The hand-off SDC, timed in OpenSTA with nothing but the views, must give the port
 # slacks that the router recorded with the project's constraints

@@ -169,3 +169,7 @@ $(BUILD)/eco2/splice/1_synth.v: eco/eco2_premature_splice.v constraints/$(PARTIT
 
 $(foreach n,1 2 3,$(eval $(call eco_revision,$(n))))
 $(foreach n,1 2,$(eval $(call eco_cells_rule,$(n))))
+
+# The revision's top is timed with a two-cycle exception on write-data bits 27:24, which
+# needs its proof
+signoff-$(TOP)_eco3: prove-multicycle

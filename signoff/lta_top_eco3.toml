@@ -22,9 +22,11 @@ lef = "build/lta_quad_eco3/views/lta_quad.lef"
 gds = "build/lta_quad_eco3/6_final.gds"
 lib = { slow = "build/lta_quad_eco3/views/lta_quad_slow.lib", typical = "build/lta_quad_eco3/views/lta_quad_typical.lib", fast = "build/lta_quad_eco3/views/lta_quad_fast.lib" }
 
+# The base top's constraints, and the revision's two-cycle setup on write-data bits 27:24,
+# which only the revised partition reads (proved by make prove-multicycle)
 [[mode]]
 name = "func"
-sdc = ["constraints/lta_top.func.sdc"]
+sdc = ["constraints/lta_top.func.sdc", "constraints/lta_top_eco3.func.sdc"]
 
 [[mode]]
 name = "shift"
