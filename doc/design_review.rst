@@ -359,9 +359,13 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
        proves the top's netlist equal to its RTL with the partitions compared
        at their pins.
      - ``lta_top_eco3`` sign-off: the gate-level bench runs lock_acquired,
-       whose clears fail if a bit is dropped, and passes. The paths' timing
-       does not: *open*, -350.3 ps at SS, because the base never timed them
-       (run R6, ``signoff/pending``)
+       whose clears fail if a bit is dropped, and passes (runs R6 and R7).
+       The paths' timing failed by 350.3 ps at SS in R6, because the base
+       never timed them. The decode launches the bits two edges before a
+       partition uses them, so the revision's top now reads a two-cycle
+       setup on these paths alone (``constraints/lta_top_eco3.func.sdc``),
+       proved by ``make prove-multicycle``, which also fails for three
+       periods; the top then passes setup with its base figure (run R7)
    * - S5
      - The hold delay on the write-data bits had no figures.
      - minor

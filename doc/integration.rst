@@ -325,7 +325,8 @@ write of one in the cycle of a new lock leaves the bit set. Software that
 reads ``STATUS`` and writes back what it read sees every lock that a lane
 gained since the last read, also one that was lost again. The top passes
 write-data and read-data bits 27:24 to and from each partition unchanged, so
-the revision needs no change at the top.
+the revision needs no change at the top's layout. Its timing adds one
+exception, given in the weaknesses below.
 
 Known weaknesses
 ----------------
@@ -344,9 +345,13 @@ be judged at the layout, not only at the timing reports.
 * The top's middle channel is crowded. Its global route uses part of the
   routing reserve there, though it routes with no violation, so a change to
   the block's east ports must be checked at the block's detailed routing.
-* In the lock-acquired revision (C stepping) the write-data bits 27:24 reach
-  the partitions too late at SS (-350.3 ps, run R6), because the base never
-  timed them. That revision is not signed off.
+* In the lock-acquired revision (C stepping) the write-data bits 27:24 take
+  about 960 ps from the register decode to each partition's pin at SS,
+  because the base, which reads them nowhere, never timed them. The
+  revision's top is signed off with a two-cycle setup on these paths alone
+  (``constraints/lta_top_eco3.func.sdc``), which ``make prove-multicycle``
+  proves. Chip-level timing of the C stepping must carry the same exception;
+  a flat run without it fails these four nets.
 * ``ts_value`` carries 24 bits, so the history records' timestamps wrap every
   14.9 ms; the events carry the whole 48-bit count.
 * The hand-off SDC is up to 35 ps more pessimistic than the block's own

@@ -959,6 +959,39 @@ which is well under a picosecond of delay either way. ``scan_en`` has 3.1 fF
 and 775 ohm, and it is held by case analysis in both modes, so no timed path
 starts at it.
 
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Each exception has its reason written beside it in the SDC.
+
+* Between ``clk_reg`` and ``clk_core`` the register crossing's fields are
+  bounded by one core period with ``-ignore_clock_latency``, and hold is not
+  checked, because the clocks have no phase relation and the four-phase
+  handshake holds each field until the other side has seen the synchronized
+  level.
+* The reset pins reach only the clears of their synchronizers' first two
+  flops; their paths are bounded by one period of their own clock, with no
+  hold check.
+* The lock-acquired revision's top (``lta_top_eco3``) reads one more file
+  after the base's functional SDC, ``constraints/lta_top_eco3.func.sdc``: a
+  two-cycle setup, with hold kept at the launch edge, from the register
+  decode's ``write_data_q[27:24]`` to ``rs_wdata[27:24]`` of each partition,
+  and nothing else. The decode loads its write data at the edge after a
+  request starts and raises the partition's request at the next edge, and the
+  revised partition uses a sample of these bits only when it sampled the
+  request at the same edge, so each bit is used two edges after its launch.
+  The base partition reads these bits nowhere, so the base top's router never
+  timed the nets and left them as chains of about 18 buffers, about 960 ps
+  from the register to the pin, which failed setup by 350.3 ps with one-cycle
+  timing (run R6). The top's layout stays frozen in that revision, so the
+  exception is the change. ``make prove-multicycle`` proves for each partition
+  that bits arriving up to two periods late give the lock-acquired bits, at
+  every edge, the clear that one-cycle timing would give, with scan enable
+  low, every other input of the decode and the slice free, and the resets
+  free after the first cycle. A cover reaches a clearing write, and the same proof with three
+  periods fails, as it must. The proof reads the RTL; the revision's layouts
+  are proved equal to that RTL by the equivalence proofs.
+
 Late changes
 ------------
 

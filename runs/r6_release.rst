@@ -66,10 +66,12 @@ left them as chains of 18 buffers, about 960 ps from the register to the pin. Th
 revised partition samples the bits through its write-data delay chain, so its view now
 asks for them within the input budget, which the frozen top can't give. The bench runs
 the new bits at gate level through the frozen top and passes (``gatesim``), so the
-connection is right and only its timing is open. The register decode loads the write
-data three core cycles before a partition samples it, so the next step is a two-cycle
-setup constraint on these paths with a bench assertion that the data holds, or a top
-revision that buffers them. The item stands in ``signoff/pending``.
+connection is right and only its timing is open. The next step written here
+was a two-cycle setup constraint on these paths with a proof or bench assertion that the
+data holds, or a top revision that buffers them; the item stood in ``signoff/pending``.
+(This record first said that the decode loads the data three cycles ahead; it launches
+the data two edges before a partition uses it, as run R7's proof shows. R7 closes the
+item; see :doc:`r7_release`.)
 
 Figures
 -------

@@ -263,3 +263,13 @@ folder, one page per decision.
      - 0
      - 2,412 partition; 6,158 top's own
      - :doc:`r6_release`
+   * - R7
+     - all eight configurations, release 1.1 with the lock-acquired top's exception
+     - sign-off and release bars, from a clean checkout
+     - +39.7 partition, +35.8 top, +35.8 ``lta_top_eco3`` *sign-off*
+     - 0
+     - +15.7 partition, +9.6 top *sign-off*
+     - 0
+     - 0
+     - as R6
+     - :doc:`r7_release`

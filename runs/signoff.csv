@@ -116,13 +116,14 @@ lta_top_eco3,bench_lane_words_per_cycle,16
 lta_top_eco3,cell_area_um2,6157.83
 lta_top_eco3,core_area_um2,75193.5
 lta_top_eco3,die_area_um2,76386.4
-lta_top_eco3,excepted_endpoints,356
-lta_top_eco3,exceptions,18
+lta_top_eco3,excepted_endpoints,388
+lta_top_eco3,exceptions,20
 lta_top_eco3,hold_slack_ns,0.00963
 lta_top_eco3,max_delays_ns,10.8889
+lta_top_eco3,multicycles,3
 lta_top_eco3,period_ns,0.8889
 lta_top_eco3,power_mw,150.996
-lta_top_eco3,setup_slack_ns,-0.350276
+lta_top_eco3,setup_slack_ns,0.035833
 lta_top_eco3,synth_cells,16855
 lta_top_eco3,timed_endpoints,40072
 lta_top_eco3,wire_length_um,456089
