@@ -22,10 +22,11 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*
 SYNTH_EFFORT ?= medium
 
-# Synthesize a level: $(call synthesize,LEVEL,RTL,SDC,MACRO_LIBS,MACRO_LEFS,BLACKBOXES,RESETS)
+# Synthesize a level into its folder, for the module of its name unless one is given:
+# $(call synthesize,LEVEL,RTL,SDC,MACRO_LIBS,MACRO_LEFS,BLACKBOXES,RESETS[,MODULE,DEFINES])
 define synthesize
 	mkdir -p $(BUILD)/$(1)
-	SYNTH_TOP=$(1) SYNTH_OUT=$(BUILD)/$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) \
+	SYNTH_TOP=$(or $(8),$(1)) SYNTH_OUT=$(BUILD)/$(1) SYNTH_RTL="$(2)" SYNTH_SDC=$(3) SYNTH_DEFINES="$(9)" \
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(4)" SYNTH_LEFS="$(CELL_LEFS) $(5)" \
 	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(6)" SYNTH_RESETS="$(7)" \
 	SYNTH_THREADS=$(THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
@@ -42,7 +43,8 @@ define layout
 	grep -h "^stage:\|^check:\|^scan:\|^report:" $(BUILD)/$(1)/$(3).log || true
 endef
 
-# Prove a layout netlist equal to the RTL: $(call prove,LEVEL,NETLIST,RTL,MACRO_LIBS)
+# Prove a layout netlist equal to the RTL, in the level's folder, for the module of its name
+# unless one is given: $(call prove,LEVEL,NETLIST,RTL,MACRO_LIBS[,MODULE])
 # The scan outputs come off both sides and the scan enable is held low, so the proof
 # covers the functional logic; the shift simulation covers the chains. The checker
 # refuses inputs in its own folder or behind a link, so it runs in the real folder
@@ -58,13 +60,13 @@ comma := ,
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 define prove
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top $(1) $(foreach lib,$(SLOW_LIBS) $(4),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(or $(5),$(1)) $(foreach lib,$(SLOW_LIBS) $(4),--lib $(lib)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(3) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
-	awk -v top=$(1) '$(STRIP_SCAN_OUT)' $(2) > $(EQUIV_DIR)/in/layout.v
+	awk -v top=$(or $(5),$(1)) '$(STRIP_SCAN_OUT)' $(2) > $(EQUIV_DIR)/in/layout.v
 	printf '%s\n' \
 	    "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/layout.v', 'in/reference.v.boxes']" \
-	    "verilog_design1_top: '$(1)'" "verilog_design2_top: '$(1)'" \
+	    "verilog_design1_top: '$(or $(5),$(1))'" "verilog_design2_top: '$(or $(5),$(1))'" \
 	    "liberty_files: $(call yaml_list,$(SLOW_LIBS) $(4))" \
 	    "mode: replace" "golden_x: free" "coarse_cells: true" \
 	    "clock: [clk_core]" "constants: {scan_en: 0}" \

@@ -38,6 +38,9 @@ set options {}
 foreach module [setting SYNTH_BLACKBOXES] {
     lappend options -blackbox $module
 }
+foreach define [setting SYNTH_DEFINES] {
+    lappend options -define $define
+}
 read_rtl -top $top {*}$options {*}[setting SYNTH_RTL]
 link_design
 
