@@ -5,6 +5,14 @@ BUILD := build
 PARTITION := lta_quad
 TOP := lta_top
 LEVELS := $(PARTITION) $(TOP)
+
+# The 1.25 GHz grade builds the same modules at an 800 ps core clock, each in a folder of
+# its own, with the settings of flow/LEVEL_g1250 on top of the base's
+GRADE := g1250
+GRADE_PARTITION := $(PARTITION)_$(GRADE)
+GRADE_TOP := $(TOP)_$(GRADE)
+GRADE_LEVELS := $(GRADE_PARTITION) $(GRADE_TOP)
+module_of = $(patsubst %_$(GRADE),%,$(1))
 STAGES := synth floorplan place cts route final views
 
 include tools/flow.mk
@@ -13,8 +21,13 @@ include tools/flow.mk
 
 # RTL of each level, as its design file lists it
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' designs/$(1).json)
 RTL_lta_quad := $(call design_files,lta_quad)
 RTL_lta_top := $(call design_files,lta_top)
+RTL_$(GRADE_PARTITION) := $(call design_files,$(GRADE_PARTITION))
+RTL_$(GRADE_TOP) := $(call design_files,$(GRADE_TOP))
+DEFINES_$(GRADE_PARTITION) := $(call design_defines,$(GRADE_PARTITION))
+DEFINES_$(GRADE_TOP) := $(call design_defines,$(GRADE_TOP))
 
 # Target checks that sign-off does not make, and the late changes
 -include tools/checks.mk
@@ -25,6 +38,7 @@ MACROS_lta_quad := fakeram_256x64
 MACROS_lta_top := fakeram_256x128
 RESETS_lta_quad := rst_core_n
 RESETS_lta_top := rst_core_n rst_reg_n
+$(foreach level,$(LEVELS),$(eval MACROS_$(level)_$(GRADE) := $(MACROS_$(level))) $(eval RESETS_$(level)_$(GRADE) := $(RESETS_$(level))))
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -37,11 +51,17 @@ QUAD_BLACKBOX ?=
 BLACKBOXES_lta_top = $(if $(QUAD_BLACKBOX),$(PARTITION))
 MACRO_LIBS_lta_quad = $(call macro_libs,lta_quad)
 MACRO_LIBS_lta_top = $(call macro_libs,lta_top) $(if $(QUAD_BLACKBOX),,$(QUAD_VIEWS)/$(PARTITION)_slow.lib)
+GRADE_QUAD_VIEWS := $(BUILD)/$(GRADE_PARTITION)/views
+MACRO_LIBS_$(GRADE_PARTITION) = $(MACRO_LIBS_lta_quad)
+MACRO_LIBS_$(GRADE_TOP) = $(call macro_libs,lta_top) $(GRADE_QUAD_VIEWS)/$(PARTITION)_slow.lib
 
 # The top's layout reads the partition's hand-off views
 QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
 $(QUAD_VIEW_FILES): $(QUAD_VIEWS)/views.done ;
 $(BUILD)/$(TOP)/floorplan.stamp: $(QUAD_VIEW_FILES)
+GRADE_QUAD_VIEW_FILES := $(GRADE_QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(GRADE_QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
+$(GRADE_QUAD_VIEW_FILES): $(GRADE_QUAD_VIEWS)/views.done ;
+$(BUILD)/$(GRADE_TOP)/floorplan.stamp: $(GRADE_QUAD_VIEW_FILES)
 
 .PHONY: all $(STAGES) signoff ci-flow clean-layout FORCE
 .SECONDEXPANSION:
@@ -52,6 +72,8 @@ all: final
 
 # Stages of every level
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
+.PHONY: grade
+grade: $(foreach level,$(GRADE_LEVELS),views-$(level))
 synth-%: $(BUILD)/%/1_synth.v ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
@@ -68,23 +90,25 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# Scripts read by each layout stage
-common_scripts = flow/common/setup.tcl flow/$(1)/setup.tcl constraints/$(1).func.sdc
-floorplan_scripts = $(common_scripts) flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl flow/common/scan_swap.tcl
-place_scripts = $(common_scripts) flow/$(1)/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl
-cts_scripts = $(common_scripts) flow/$(1)/cts.tcl flow/common/clock.tcl
-route_scripts = $(common_scripts) flow/$(1)/route.tcl tools/hooks/route.tcl
-final_scripts = $(common_scripts) flow/$(1)/finish.tcl flow/common/spares.tcl flow/common/eco_splice.tcl flow/common/gds_merge.py
+# Scripts read by each layout stage; a grade's stage script reads the base's of its module too
+base_script = $(if $(filter-out $(1),$(call module_of,$(1))),flow/$(call module_of,$(1))/$(2))
+common_scripts = flow/common/setup.tcl flow/$(1)/setup.tcl $(call base_script,$(1),setup.tcl) constraints/$(1).func.sdc
+stage_scripts = flow/$(1)/$(2) $(call base_script,$(1),$(2))
+floorplan_scripts = $(common_scripts) $(call stage_scripts,$(1),floorplan.tcl) flow/$(call module_of,$(1))/pdn.tcl flow/common/scan_swap.tcl
+place_scripts = $(common_scripts) $(call stage_scripts,$(1),place.tcl) flow/common/spares.tcl flow/common/scan_stitch.tcl
+cts_scripts = $(common_scripts) $(call stage_scripts,$(1),cts.tcl) flow/common/clock.tcl
+route_scripts = $(common_scripts) $(call stage_scripts,$(1),route.tcl) tools/hooks/route.tcl
+final_scripts = $(common_scripts) $(call stage_scripts,$(1),finish.tcl) flow/common/spares.tcl flow/common/eco_splice.tcl flow/common/gds_merge.py
 picture = QT_QPA_PLATFORM=offscreen BLOCK=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
     openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/$(2)_picture.log 2>&1 \
     || { tail -5 $(BUILD)/$(1)/$(2)_picture.log; exit 1; }
 
 # Synthesis
 $(BUILD)/%/synth.stamp: $$(RTL_$$*) designs/%.json constraints/%.func.sdc tools/synth.tcl tools/flow.mk $$(MACRO_LIBS_$$*) FORCE
-	$(call stamp,$(SYNTH_EFFORT) $(BLACKBOXES_$*))
+	$(call stamp,$(SYNTH_EFFORT) $(BLACKBOXES_$*) $(DEFINES_$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
-	$(call synthesize,$*,$(RTL_$*),constraints/$*.func.sdc,$(MACRO_LIBS_$*),$(call macro_lefs,$*),$(BLACKBOXES_$*),$(RESETS_$*))
+	$(call synthesize,$*,$(RTL_$*),constraints/$*.func.sdc,$(MACRO_LIBS_$*),$(call macro_lefs,$*),$(BLACKBOXES_$*),$(RESETS_$*),$(call module_of,$*),$(DEFINES_$*))
 
 # Floorplan, pins, taps, power grid and scan flops
 $(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v $$(call floorplan_scripts,$$*) FORCE
@@ -145,7 +169,7 @@ $(BUILD)/%/views/views.done: $(BUILD)/%/views.stamp
 	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_shift_typical,CORNER=typical MODE=shift)
 	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_func_fast,CORNER=fast MODE=func)
 	$(call layout,$*,flow/common/views_sdc.tcl,views_sdc_shift_fast,CORNER=fast MODE=shift)
-	cp $(BUILD)/$*/6_final.gds $(@D)/$*.gds
+	cp $(BUILD)/$*/6_final.gds $(@D)/$(call module_of,$*).gds
 	touch $@
 
 # CI: the partition through placement, its checks, and an equivalence proof
@@ -180,9 +204,12 @@ check-bumps:
 
 # The lock path and the aligner keep 10% of the period at the partition's placement
 MARGINS_LOG ?= $(BUILD)/$(PARTITION)/3_place.log
+MARGINS_BLOCK ?= $(PARTITION)
+MARGINS_PERIOD ?= 888.9
 .PHONY: check-margins
 check-margins:
-	python3 -B scripts/check_margins.py --log $(MARGINS_LOG) --pending signoff/pending
+	python3 -B scripts/check_margins.py --log $(MARGINS_LOG) --block $(MARGINS_BLOCK) --period $(MARGINS_PERIOD) \
+	    --pending signoff/pending
 
 # The two-cycle setup exception of the lock-acquired revision's top
 # (constraints/lta_top_eco3.func.sdc) rests on this proof: the register decode and the
@@ -202,6 +229,29 @@ prove-multicycle: $(BUILD)/eco3/src/patched.stamp formal/wdata_multicycle.sby fo
 	    if [ $$status -ne 0 ] || [ "$$passed" != 5 ] || [ "$$failed" != 1 ]; then \
 	        echo "prove-multicycle: not proved (exit $$status, $$passed of 5 tasks passed, bad case failed $$failed of 1)"; exit 1; fi
 	@echo "prove-multicycle: write-data bits 27:24 may take two periods in every partition; three fail as they must"
+
+# The 1.25 GHz grade's two output entries against the output register, cycle for cycle at
+# the FIFO's ports for 14 cycles from reset, a cover of each case that the entries add,
+# and a bad case that moves a record into a full output stage and must fail
+READY_SKID_DIR := $(BUILD)/formal/ready_skid
+.PHONY: prove-ready-skid
+prove-ready-skid: formal/ready_skid.sby formal/ready_skid.sv formal/ready_skid_clock.v formal/clock_gate_model.v \
+    rtl/lta_capture_fifo.v rtl/lta_clock_gate.v rtl/lta_sram_256x128.v tb/models/fakeram_256x128.v
+	rm -rf $(READY_SKID_DIR) && mkdir -p $(READY_SKID_DIR)
+	{ echo '`define LTA_READY_SKID'; sed 's/^module lta_capture_fifo /module lta_capture_fifo_skid /' rtl/lta_capture_fifo.v; \
+	    echo '`undef LTA_READY_SKID'; } > $(READY_SKID_DIR)/lta_capture_fifo_skid.v
+	sed -e 's/^module lta_capture_fifo_skid /module lta_capture_fifo_bad /' -e "s/ & (entry_count != 2'd2);/;/" \
+	    $(READY_SKID_DIR)/lta_capture_fifo_skid.v > $(READY_SKID_DIR)/lta_capture_fifo_bad.v
+	if cmp -s $(READY_SKID_DIR)/lta_capture_fifo_skid.v $(READY_SKID_DIR)/lta_capture_fifo_bad.v; then \
+	    echo "prove-ready-skid: the bad case is no change"; exit 1; fi
+	sed -e 's#@ROOT@#$(CURDIR)#g' -e 's#^lta_capture_fifo_\(skid\|bad\)\.v#$(abspath $(READY_SKID_DIR))/&#' \
+	    formal/ready_skid.sby > $(READY_SKID_DIR)/ready_skid.sby
+	cd $(READY_SKID_DIR) && TMPDIR=/tmp sby -f ready_skid.sby > sby.log 2>&1; status=$$?; \
+	    grep "DONE" sby.log; \
+	    passed=$$(grep -c "\] DONE (PASS, rc=0)" sby.log); failed=$$(grep -c "_selftest\] DONE (FAIL, rc=0)" sby.log); \
+	    if [ $$status -ne 0 ] || [ "$$passed" != 2 ] || [ "$$failed" != 1 ]; then \
+	        echo "prove-ready-skid: not shown (exit $$status, $$passed of 2 tasks passed, bad case failed $$failed of 1)"; exit 1; fi
+	@echo "prove-ready-skid: the two output entries equal the output register at the ports for 14 cycles; the bad case fails"
 
 # The hand-off SDC, timed in OpenSTA with nothing but the views, must give the port
 # slacks that the router recorded with the project's constraints
@@ -233,11 +283,45 @@ signoff-checks: views-$(PARTITION) views-$(TOP)
 	$(MAKE) --no-print-directory check-selftest
 	@echo "signoff-checks: every target check passed, but those listed open in signoff/pending"
 
-# Sign-off of every level, and of each late change where its rules are present.
-# SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+# Prove the grade's final partition netlist equal to the RTL, as CI proves the placed base
+.PHONY: prove-grade
+prove-grade: $(BUILD)/$(GRADE_PARTITION)/views/views.done
+	$(call prove,$(GRADE_PARTITION),$(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION).v,$(RTL_$(GRADE_PARTITION)),$(call macro_libs,$(GRADE_PARTITION)),$(PARTITION))
+
+# Target checks of the 1.25 GHz grade, on its own layouts, netlists and views
+GRADE_CHECKS := $(BUILD)/checks_$(GRADE)
+GRADE_NETLISTS = $(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION).v $(BUILD)/$(GRADE_TOP)/views/$(TOP).v
+GRADE_HIERARCHY = QUAD_NETLIST=$(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION).v TOP_NETLIST=$(BUILD)/$(GRADE_TOP)/views/$(TOP).v \
+    QUAD_SPEF='$(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION)_{role}.spef' TOP_SPEF='$(BUILD)/$(GRADE_TOP)/views/$(TOP)_{role}.spef' \
+    TOP_SDC='constraints/$(GRADE_TOP).{mode}.sdc' FLAT_SDC='$(BUILD)/$(GRADE_TOP)/views/$(TOP).{mode}.{corner}.sdc' \
+    QUAD_CHAINS=$(BUILD)/$(GRADE_PARTITION)/scan_chains.txt TOP_CHAINS=$(BUILD)/$(GRADE_TOP)/scan_chains.txt CHECKS=$(GRADE_CHECKS)
+GRADE_RESET_RTL = $(foreach define,$(DEFINES_$(GRADE_TOP)),-D $(define)) $(sort $(wildcard rtl/*.v)) tb/models/ICGx1_ASAP7_75t_R.v
+.PHONY: signoff-checks-$(GRADE)
+signoff-checks-$(GRADE): views-$(GRADE_PARTITION) views-$(GRADE_TOP)
+	$(MAKE) --no-print-directory check-bumps BUMP_CONFIGS=signoff/$(GRADE_TOP).toml
+	$(MAKE) --no-print-directory check-margins MARGINS_LOG=$(BUILD)/$(GRADE_PARTITION)/3_place.log \
+	    MARGINS_BLOCK=$(GRADE_PARTITION) MARGINS_PERIOD=800
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=route FLOORPLAN_DEF=$(BUILD)/$(GRADE_PARTITION)/6_final.def \
+	    FLOORPLAN_CHAINS=$(BUILD)/$(GRADE_PARTITION)/scan_chains.txt FLOORPLAN_SETTINGS="flow/$(PARTITION)/setup.tcl flow/$(GRADE_PARTITION)/setup.tcl"
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route FLOORPLAN_DEF=$(BUILD)/$(GRADE_TOP)/6_final.def \
+	    FLOORPLAN_CHAINS=$(BUILD)/$(GRADE_TOP)/scan_chains.txt FLOORPLAN_SETTINGS="flow/$(TOP)/setup.tcl flow/$(GRADE_TOP)/setup.tcl" \
+	    QUAD_LEF=$(GRADE_QUAD_VIEWS)/$(PARTITION).lef
+	$(MAKE) --no-print-directory check-slvt SLVT_QUAD=$(BUILD)/$(GRADE_PARTITION)/6_final.def SLVT_TOP=$(BUILD)/$(GRADE_TOP)/6_final.def
+	$(MAKE) --no-print-directory check-clock check-flat check-scan $(GRADE_HIERARCHY)
+	$(MAKE) --no-print-directory check-views CHECKS=$(GRADE_CHECKS) VIEWS_NETLIST='$(BUILD)/{level}_$(GRADE)/views/{level}.v' \
+	    VIEWS_SPEF='$(BUILD)/{level}_$(GRADE)/views/{level}_{corner}.spef' VIEWS_SDC='$(BUILD)/{level}_$(GRADE)/views/{level}.{mode}.{corner}.sdc' \
+	    VIEWS_REFERENCE='$(BUILD)/{level}_$(GRADE)/port_slack/{mode}.{corner}.txt' \
+	    VIEWS_BLOCK='$(PARTITION)=$(GRADE_QUAD_VIEWS)/$(PARTITION)_{corner}.lib'
+	$(MAKE) --no-print-directory check-reset RESET_RTL="$(GRADE_RESET_RTL)" RESET_NETLISTS="$(GRADE_NETLISTS)" CHECKS=$(GRADE_CHECKS)
+	$(MAKE) --no-print-directory prove-grade prove-ready-skid
+	@echo "signoff-checks-$(GRADE): every target check of the grade passed, but those listed open in signoff/pending"
+
+# Sign-off of every level, and of each late change where its rules are present, then of
+# the grade. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2 3,signoff-$(TOP)_eco$(n)))
-signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF)
+GRADE_SIGNOFF := signoff-checks-$(GRADE) $(foreach level,$(GRADE_LEVELS),signoff-$(level))
+signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(GRADE_SIGNOFF)
 signoff-%: $(BUILD)/%/views/views.done
 	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 

@@ -153,7 +153,7 @@ module lta_capture_fifo (
         slot_3 <= read_data_1[82:0];
     end
 
-    // Move the oldest entry into the output register when that is empty or being taken
+    // Select the oldest buffered record
     reg [82:0] next_record;
 
     always @* begin
@@ -165,6 +165,65 @@ module lta_capture_fifo (
         endcase
     end
 
+`ifdef LTA_READY_SKID
+    // Hold up to two output entries, written at the write pointer and read at the read pointer
+    reg        write_pointer;
+    reg        read_pointer;
+    reg  [1:0] entry_count;
+    reg [82:0] entry_0;
+    reg [82:0] entry_1;
+    wire [1:0] entry_clk;
+
+    // Move the oldest entry while an output entry is free. Leave the ready input out of the move, so that it
+    // reaches only the count, the read pointer and the pop register.
+    wire       move = slot_full[move_index[1:0]] & (entry_count != 2'd2);
+    wire       taken = out_valid & out_ready;
+
+    assign pop = taken;
+    assign leave = {4{move}} & (4'd1 << move_index[1:0]);
+
+    always @(posedge clk) begin
+        if (!reset_n) begin
+            slot_full <= 4'd0;
+            move_index <= 3'd0;
+            write_pointer <= 1'b0;
+            read_pointer <= 1'b0;
+            entry_count <= 2'd0;
+        end else begin
+            slot_full <= (slot_full | load) & ~leave;
+            move_index <= move_index + {2'd0, move};
+            write_pointer <= write_pointer ^ move;
+            read_pointer <= read_pointer ^ taken;
+            entry_count <= entry_count + {1'b0, move} - {1'b0, taken};
+        end
+    end
+
+    // Load each entry through its own clock gate, enabled from registers only
+    lta_clock_gate u_entry_gate_0 (
+        .clk         (clk),
+        .enable      ((move & ~write_pointer) | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[0])
+    );
+
+    lta_clock_gate u_entry_gate_1 (
+        .clk         (clk),
+        .enable      ((move & write_pointer) | ~reset_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[1])
+    );
+
+    always @(posedge entry_clk[0]) begin
+        entry_0 <= next_record;
+    end
+
+    always @(posedge entry_clk[1]) begin
+        entry_1 <= next_record;
+    end
+
+    assign out_valid = (entry_count != 2'd0);
+    assign out_record = read_pointer ? entry_1 : entry_0;
+`else
     reg        head_valid;
     reg [82:0] head_record;
     wire       head_clk;
@@ -199,5 +258,6 @@ module lta_capture_fifo (
 
     assign out_valid = head_valid;
     assign out_record = head_record;
+`endif
 
 endmodule

@@ -22,10 +22,11 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--log", required=True, help="log of the partition's placement stage")
     parser.add_argument("--block", default="lta_quad")
+    parser.add_argument("--period", type=float, default=PERIOD_PS, help="core clock period in ps")
     parser.add_argument("--pending", help="open items: a miss listed under its key is open, not failed")
     options = parser.parse_args()
 
-    needed = PERIOD_PS * MARGIN_PCT / 100
+    needed = options.period * MARGIN_PCT / 100
     print("check-margins %s: %s, at least %.1f ps at placement" % (options.block, options.log, needed))
     try:
         text = open(options.log).read()

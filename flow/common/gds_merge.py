@@ -7,6 +7,10 @@ platform = os.environ["PLATFORM_DIR"]
 build = os.environ["BUILD_DIR"]
 block = os.environ["BLOCK"]
 
+# A top reads the partition of its own grade from the folder beside its own
+is_top = block.startswith("lta_top")
+partition = "lta_quad" + block[len("lta_top"):] if is_top else None
+
 # Read the DEF with the platform's layer map and every LEF
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
@@ -14,8 +18,8 @@ options = technology.load_layout_options
 lefs = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
 lefs += [os.path.join(platform, "lef", "asap7sc7p5t_28_%s_1x_220121a.lef" % vt) for vt in ("R", "L", "SL")]
 lefs += [os.path.join(platform, "lef", name) for name in ("fakeram_256x64.lef", "fakeram_256x128.lef")]
-views = os.path.join(build, "..", "lta_quad", "views", "lta_quad.lef")
-if block != "lta_quad" and os.path.exists(views):
+views = os.path.join(build, "..", partition, "views", "lta_quad.lef") if is_top else ""
+if is_top and os.path.exists(views):
     lefs.append(views)
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
@@ -26,8 +30,8 @@ print("gds: read %s, top cell %s" % (block, top.name))
 
 # Replace each cell's abstract by the cell's own GDS
 sources = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in ("R", "L", "SL")]
-partition_gds = os.path.join(build, "..", "lta_quad", "6_final.gds")
-if block != "lta_quad" and os.path.exists(partition_gds):
+partition_gds = os.path.join(build, "..", partition, "6_final.gds") if is_top else ""
+if is_top and os.path.exists(partition_gds):
     sources.append(partition_gds)
 replaced = set()
 for source in sources:

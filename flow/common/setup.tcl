@@ -2,6 +2,7 @@
 
 set platform $::env(PLATFORM_DIR)
 set build $::env(BUILD_DIR)
+set config [expr {[info exists ::env(BLOCK)] ? $::env(BLOCK) : $block}]
 set lib_dir $platform/lib/NLDM
 file mkdir $build
 
@@ -11,7 +12,11 @@ proc macro_view {macro kind {corner slow}} {
     if {[file exists $::platform/$kit]} {
         return $::platform/$kit
     }
-    return [file join $::build .. $macro views [expr {$kind eq "lef" ? "$macro.lef" : "${macro}_$corner.lib"}]]
+    set folder $macro
+    if {[info exists ::macro_folders] && [dict exists $::macro_folders $macro]} {
+        set folder [dict get $::macro_folders $macro]
+    }
+    return [file join $::build .. $folder views [expr {$kind eq "lef" ? "$macro.lef" : "${macro}_$corner.lib"}]]
 }
 
 # Read the technology, the cells in three Vt and the macros
@@ -62,6 +67,6 @@ proc save_stage {name} {
 
 # Read the constraints of a mode
 proc read_constraints {mode} {
-    read_sdc constraints/$::block.$mode.sdc
+    read_sdc constraints/$::config.$mode.sdc
     set_wire_values
 }

@@ -103,6 +103,21 @@ proc spare_enable_net {x y} {
     return $best
 }
 
+# Find or make the net of an input port, for a spare flop that samples it
+proc spare_input_net {port} {
+    set term [$::spare_block findBTerm $port]
+    if {$term eq "NULL"} {
+        error "spares: no port $port"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::spare_block $port]
+        $term connect $net
+    }
+    puts "spares: $port sampled by a spare flop"
+    return $net
+}
+
 # Map the placed cell area in bins, for the search of an empty spot
 proc spare_density_map {} {
     set bin [ord::microns_to_dbu $::spare_bin]
@@ -242,11 +257,19 @@ foreach {prefix patterns bands} $spare_sets {
             }
         }
 
-        # Scan flops on the free-running clock, data tied, scan enable joined
+        # Scan flops on the free-running clock, data tied or on an unread input, scan enable joined
+        set sampled {}
+        if {[info exists spare_inputs] && [dict exists $spare_inputs $set_name]} {
+            set sampled [dict get $spare_inputs $set_name]
+        }
         for {set index 0} {$index < $spare_flops} {incr index} {
             set inst [spare_cell $set_name $spare_flop flop_$index $slot $x $y]
             [$inst findITerm CLK] connect [spare_clock_target $clock_net($clock) $x $y]
-            [$inst findITerm D] connect $tie_net
+            if {$index < [llength $sampled]} {
+                [$inst findITerm D] connect [spare_input_net [lindex $sampled $index]]
+            } else {
+                [$inst findITerm D] connect $tie_net
+            }
             [$inst findITerm SE] connect [spare_enable_net $x $y]
             lappend spare_insts $inst
             incr slot

@@ -20,7 +20,7 @@ write_sdc -digits 4 $written
 # launch takes the reference register's late arrival for setup and its early arrival for
 # hold, and an output's capture the other way round.
 set handoff [open $views/$block.$mode.$corners.sdc w]
-puts $handoff "# $block $mode constraints at the $corners corner, generated from constraints/$block.$mode.sdc"
+puts $handoff "# $block $mode constraints at the $corners corner, generated from constraints/$config.$mode.sdc"
 puts $handoff "# by flow/common/views_sdc.tcl, in the views rule of the Makefile (or of eco/eco.mk for a"
 puts $handoff "# revision). Each port budget counts from the clock pin, the registers' mean clock arrival"
 puts $handoff "# at this corner added."

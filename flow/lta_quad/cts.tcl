@@ -1,6 +1,6 @@
 # lta_quad clock tree
 
-source flow/lta_quad/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 read_db $build/3_place.odb
 read_constraints func
 estimate_parasitics -placement

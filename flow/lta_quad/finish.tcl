@@ -1,6 +1,6 @@
 # lta_quad finish
 
-source flow/lta_quad/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints func

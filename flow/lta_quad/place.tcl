@@ -1,6 +1,6 @@
 # lta_quad placement
 
-source flow/lta_quad/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 read_db $build/2_floorplan.odb
 read_constraints func
 

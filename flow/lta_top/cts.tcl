@@ -1,6 +1,6 @@
 # lta_top clock tree
 
-source flow/lta_top/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 read_db $build/3_place.odb
 read_constraints func
 estimate_parasitics -placement
@@ -11,9 +11,12 @@ set ram_clocks [detach_sram_clocks clk_core]
 
 # Give the capture FIFO head's clock gate the SLVT flavour before the tree is built. Its
 # enable comes from evt_ready, whose budget leaves the gate little time, and the SLVT
-# gate needs about 20 ps less setup on its enable at the slow corner.
+# gate needs about 20 ps less setup on its enable at the slow corner. The registered-ready
+# FIFO of the faster grade has no such gate.
 set head_gate [[ord::get_db_block] findInst u_fifo.u_head_gate.u_cell]
-$head_gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+if {$head_gate ne "NULL"} {
+    $head_gate swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_SL]
+}
 
 # Build the trees of both clocks, with the clock wires priced as on M5. BUFx4 stays out
 # of the tree: its stages of 60 ps or more made the merge queues' gated branches the

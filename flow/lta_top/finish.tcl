@@ -1,6 +1,6 @@
 # lta_top finish
 
-source flow/lta_top/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_constraints func

@@ -1,6 +1,6 @@
 # lta_top floorplan
 
-source flow/lta_top/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 # Read the synthesized netlist
 read_verilog $build/1_synth.v

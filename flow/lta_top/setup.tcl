@@ -16,8 +16,10 @@ set rail_pitch 0.54
 # Capture SRAMs: upright against the west side of the spine, pins toward its logic
 set macro_halo 1.08
 
-# Placement density and repair margins
+# Placement density and repair margins, and the length of the east middle channel's mouth
+# from the spine, whose density is capped
 set place_density 0.5
+set mouth_reach 22
 set setup_margin 10
 set routed_hold_margin 8
 

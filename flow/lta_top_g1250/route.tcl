@@ -1,0 +1,3 @@
+# lta_top routing, 1.25 GHz grade
+
+source flow/lta_top/route.tcl
