@@ -177,17 +177,19 @@ ci-flow: $(BUILD)/$(PARTITION)/3_place.odb
 	$(call layout,$(PARTITION),flow/common/check_place.tcl,check_place)
 	$(call prove,$(PARTITION),$(BUILD)/$(PARTITION)/3_place.v,$(RTL_$(PARTITION)),$(call macro_libs,$(PARTITION)))
 
-# Continuous integration: the benches with coverage and mutants, the timestamp run, which
-# idles 2^24 cycles and so stays out of sign-off's bench list that every mutant repeats,
-# the partition through placement with its proof, early sign-off of both levels, and the
-# floorplan and scan targets
+# Continuous integration: the benches with coverage and mutants, the 1.25 GHz grade's bench
+# on its RTL, the timestamp run, which idles 2^24 cycles and so stays out of sign-off's
+# bench list that every mutant repeats, the proofs behind the lock-acquired top's exception
+# and the grade's output entries, the partition through placement with its proof, early
+# sign-off of both levels, and the floorplan and scan targets
 CI_OUT := $(BUILD)/ci
 .PHONY: ci
 ci:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(PARTITION)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(TOP)
+	signoff run signoff/$(GRADE_TOP).toml --only design,bench -j $(THREADS) --out $(CI_OUT)/$(GRADE_TOP)
 	$(MAKE) --no-print-directory sim-timestamp
-	$(MAKE) --no-print-directory prove-multicycle
+	$(MAKE) --no-print-directory prove-multicycle prove-ready-skid
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def -j $(THREADS) --out $(CI_OUT)/$(PARTITION).early
 	$(MAKE) --no-print-directory synth-$(TOP) QUAD_BLACKBOX=1
@@ -317,13 +319,14 @@ signoff-checks-$(GRADE): views-$(GRADE_PARTITION) views-$(GRADE_TOP)
 	@echo "signoff-checks-$(GRADE): every target check of the grade passed, but those listed open in signoff/pending"
 
 # Sign-off of every level, and of each late change where its rules are present, then of
-# the grade. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv.
+# the grade. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, and
+# SIGNOFF_FLAGS_LEVEL=--record those of one level alone.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2 3,signoff-$(TOP)_eco$(n)))
 GRADE_SIGNOFF := signoff-checks-$(GRADE) $(foreach level,$(GRADE_LEVELS),signoff-$(level))
 signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(GRADE_SIGNOFF)
 signoff-%: $(BUILD)/%/views/views.done
-	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$*.toml $(or $(SIGNOFF_FLAGS_$*),$(SIGNOFF_FLAGS))
 
 # Layout pictures of the README and the specification, scaled from each level's final picture
 .PHONY: doc-images
