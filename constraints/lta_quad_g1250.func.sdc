@@ -24,7 +24,7 @@ set_load 10 [all_outputs]
 #
 # Every port is registered on both sides, and the top's register is in its spine or its
 # lane staging. Of the 773 ps between the two registers (800 ps less 27 ps), the top takes
-# what its paths took on the 1.125 GHz layout timed at 800 ps (run G1), rounded up:
+# what its paths took on the 1.125 GHz layout timed at 800 ps (run P1), rounded up:
 #   inputs:  lane words to the far partition 521 ps and write data 539 ps, so 520 ps, and
 #            the write data must gain about 20 ps at the top
 #   rs_req:  349 ps at most, so 380 ps; the request fans out to every slice register's

@@ -12,7 +12,11 @@ G17 come from the review of the re-derived floorplan and the 24-bit timestamp
 port, worked on the requirements and the changed plan alone. Rows S1 to S11
 come from the review of the spare cells and the lock-acquired change (C
 stepping), worked the same way, and rows H1 and H2 from the review of release
-1.0.
+1.0. Rows R18 and R19 come from reading release 1.1's records and working the
+1.25 GHz grade's budgets on its figures, and rows W1 to W14 from the review of the
+1.25 GHz grade, worked on the requirements, the plan's section on the grade and the
+specification's new section alone. Runs P1 to P4 are the grade's closure runs
+(``runs/p1_p4_speed_grade.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -430,3 +434,140 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
        path's endpoint and startpoint, and fails a named path whose slack is
        not the worst.
      - ``check-selftest`` case flat_worst_group, which the old code fails
+   * - R18
+     - A partition input that the base reads nowhere has no timing arc in the
+       partition's views, so the top never times the net into it. The
+       lock-acquired revision reads ``rs_wdata[27:24]`` from spare flops, and
+       the 1.125 GHz top had left those nets as chains of about 18 buffers,
+       960 ps long (R6: setup -350.3 ps).
+     - major
+     - In the 1.25 GHz grade, eight spare flops of the register slice sets
+       sample ``rs_wdata[31:24]``, so the partition's views carry setup arcs
+       on these pins and the top times every net into them at one cycle.
+     - The grade top's report of the 32 pins: all timed at one cycle, worst
+       setup slack +146.8 ps at SS (run P4)
+   * - R19
+     - ``evt_ready`` drives the enable of the FIFO head's clock gate with no
+       register between. At 800 ps it missed setup by 17.4 ps on the
+       1.125 GHz layout (run P1).
+     - major
+     - In the grade (``LTA_READY_SKID``) the output register is replaced by
+       two entries loaded from registers only, and ``evt_ready`` reaches only
+       the entry count, the read pointer and the pop register.
+     - The bench unchanged on the grade's RTL, its drain rate 1.0 record per
+       cycle and 578 records kept in the stream run; ``make prove-ready-skid``
+       (equal at the ports for 14 cycles, bad case fails); the grade top's
+       ``evt_ready`` paths over +46 ps at SS (run P4)
+   * - W1
+     - On the 1.125 GHz layouts at 800 ps the write data reached ``u_quad1``
+       at 539 ps and the lane words ``u_quad3`` at 521 ps, against the top's
+       520 ps part, and the partition's write-data path needed 261 ps of its
+       253 ps.
+     - major
+     - The grade's top is laid out at 800 ps, and the partition's own input
+       paths are repaired to its budget. Each level's budget is its target,
+       and the top times every boundary path with the grade partition's
+       views.
+     - Partition port inputs +33.2 ps, top with no path through a partition
+       pin under +60 ps (run P4); flat check across the hierarchy
+   * - W2
+     - The input split adds up to the whole period (520 + 253 + 27 = 800 ps)
+       and leaves nothing for a port register clocked before the mean or for
+       the capture clock's derate.
+     - major
+     - No margin line is added. Both levels are timed with their clock trees
+       propagated and 5% derates, and the boundary is timed twice across the
+       hierarchy: at the top with the partition's views, and flat. Budgets
+       count from the mean clock arrival at the level's registers, as the
+       *Timing budget* section states.
+     - Top sign-off and the flat check at SS and FF in both modes (run P4)
+   * - W3
+     - The top's side of the partition outputs was not read at 800 ps.
+     - minor
+     - The outputs keep 370 ps. The partition's outputs keep over 120 ps of
+       slack within it, so the split can move later if the top needs it.
+     - Top with no path from a partition pin under +60 ps (run P4)
+   * - W4
+     - ``evt_data`` now passes a 2:1 multiplexer whose select is one flop
+       with a fanout of 83, on a path whose budget fell to 373 ps.
+     - major
+     - Timed on the grade's layouts. The select flop is not copied, since the
+       path passes.
+     - ``evt_data`` from the read pointer +47.1 ps in the top (run P4) and
+       +21.8 ps in the flat check, the flat run's worst path (run P3)
+   * - W5
+     - The lock path's margin of 80 ps at placement must also cover skew and
+       derate, and useful skew can only trade the lock path against the
+       aligner.
+     - minor
+     - The margin is read at placement with the 5% derates and estimated
+       wires, as at 1.125 GHz. No useful skew is used.
+     - ``check-margins`` at 800 ps: lock path +106.3 ps, aligner +202.0 ps
+       at placement (run P2); partition sign-off setup
+   * - W6
+     - The SRAM paths rest on typical-only views, and the grade's figures were
+       not marked as estimates.
+     - minor
+     - The grade's constraints keep the 10% derate on both SRAMs. Figures
+       that rest on them are marked as estimates in the README.
+     - Sign-off's SRAM notes (both levels)
+   * - W7
+     - Static IR drop grows with power at 800 ps, and the SRAMs would draw
+       about 11% more than the fixed 3 mW and 5 mW.
+     - minor
+     - Sign-off's IR check runs at the grade's period. The SRAM powers are
+       the locked limits' figures and stay as given.
+     - Sign-off IR at both levels (release run of the grade)
+   * - W8
+     - The same outline leaves about 4% of cell area for sizing and hold
+       buffers, and the grade stated no range.
+     - minor
+     - The grade keeps the 46% to 48% utilization check.
+     - ``check-floorplan`` on the grade's partition: 47.54% (run P4)
+   * - W9
+     - The grade had no hold step or minimum-delay budget at the fast corner
+       after sizing and SLVT.
+     - minor
+     - Hold is repaired at both corners as at 1.125 GHz, and minimum input
+       delays stay 0 ps from the mean arrival. No useful skew is used.
+     - Sign-off hold at FF at both levels, flat hold (runs P3 and P4)
+   * - W10
+     - The 32 newly timed spare inputs were expected to fail in ``u_quad1``.
+     - minor
+     - Timed at one cycle with the flops where the spare query placed them.
+     - Worst +146.8 ps over the 32 pins (run P4)
+   * - W11
+     - A spare flop that samples ``rs_wdata`` every cycle holds the value of
+       the cycle before, the map from flop to bit was not given, and eight of
+       twelve slice-set flops are no longer tied.
+     - minor
+     - The register decode sets the write data one edge before it raises
+       ``rs_req``, so the sample at the request's edge is the request's data,
+       as the lock-acquired revision's proof shows. The specification gives
+       the map. A sampling flop stays a spare whose output is free.
+     - ``prove-multicycle`` (the decode's timing); the grade's spare report
+   * - W12
+     - The channel fix of run P3 was accepted on routing alone.
+     - minor
+     - P3 and P4 report their timing.
+     - Flow setup +43.0 ps and +40.5 ps at SS (runs P3 and P4)
+   * - W13
+     - The text said a record moves in at every edge while ``evt_ready`` is
+       high, which is false for the first edge after a stall with two entries
+       held; the register that takes a record off ``FIFO_LEVEL`` was unclear;
+       and the bench's link to the grade's macro was not stated.
+     - minor
+     - Text corrected: ``FIFO_LEVEL`` drops through the same register as at
+       1.125 GHz, and the grade's design files define the macro for the bench
+       and every sign-off check.
+     - ``make prove-ready-skid`` compares ``level`` and ``space`` each cycle;
+       sign-off bench and coverage of the grade
+   * - W14
+     - The grade's text left open the budgets' reference point, hold budgets,
+       whether the grade carries the late changes, its hand-off views, the
+       register crossing's synchronizer at 800 ps and its completion.
+     - minor
+     - The specification and integration notes now give each. The grade
+       carries no late-change revision. The synchronizer's MTBF was not
+       computed at either grade.
+     - None needed (document); the MTBF stays open

@@ -1025,6 +1025,143 @@ The premature request is the case that the base pair checker leaves unjudged,
 and its rule in the same-cycle cases is given in the pair-checker section
 above. The handshake model already checks it against the partners.
 
+Speed grade 1.25 GHz
+--------------------
+
+A second speed grade closes the same design at an 800 ps core clock. Its
+function, SRAMs, outline, die, pins, floorplan and spare plan are those of the
+1.125 GHz grade, and so are its clock names, modes and port prefixes. It builds
+as ``lta_quad_g1250`` and ``lta_top_g1250``, each with its own design file,
+constraints, sign-off configuration and build folder, and its flow settings in
+``flow/lta_quad_g1250`` and ``flow/lta_top_g1250`` are read on top of the
+base's. ``make grade`` builds both levels, and ``make signoff`` signs them off
+after the 1.125 GHz grade and its revisions. The 1.125 GHz grade and its
+revisions build exactly as released. The grade carries no late-change revision,
+and ``make views`` writes its hand-off views into each level's ``views`` folder, as
+for the 1.125 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - Core clock period
+     - 888.9 ps
+     - 800 ps
+   * - Uncertainty, setup and hold
+     - 27 ps, 8 ps
+     - 27 ps, 8 ps
+   * - Budget outside the top on ``lane_*`` inputs
+     - 400 ps
+     - 360 ps
+   * - Budget outside the top on ``evt_*``, each way
+     - 445 ps
+     - 400 ps
+   * - Budget outside the top on ``reg_*``, each way
+     - 4 ns
+     - 4 ns
+   * - Top's part of a partition input
+     - 430 ps
+     - 520 ps, and 380 ps on ``rs_req``
+   * - Top's part of a partition output
+     - 370 ps
+     - 370 ps
+   * - Lock path and aligner margin at placement
+     - 88.9 ps
+     - 80 ps
+   * - Capture FIFO output
+     - One register, loaded through a clock gate that ``evt_ready`` enables
+     - Two entries, loaded from registers only (``LTA_READY_SKID``)
+   * - Spare flops of the register slice sets
+     - Data input tied low
+     - Eight of the twelve sample ``rs_wdata[31:24]``
+   * - Density cap over the east middle channel
+     - 30% over 22 um from the spine
+     - 30% over the channel's whole length
+
+Synthesis runs at the grade's clock, which it meets by its own estimate with
+2 ps to spare in the partition. Skew, insertion delay, SLVT share, IR drop,
+utilization and the die-area goals are the 1.125 GHz grade's.
+
+Port budgets at 800 ps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets keep their share of the period, as the locked limits
+give them. Every budget counts from the mean clock arrival at the registers of
+its level, as in *Timing budget*, and minimum delays stay 0 ps. The partition's budgets are derived again from the top's paths. The
+1.125 GHz layouts were timed at 800 ps with the grade's constraints (run P1),
+and each partition input's arrival from the top was read against the
+partition's mean clock arrival. The slowest were the lane words to ``u_quad3``
+at 521 ps and the write data to ``u_quad1`` at 539 ps, which also failed across
+the boundary by 27 ps. The top's part of every input is therefore 520 ps,
+which leaves the partition 253 ps from the pin to its register, and the write
+data must gain about 20 ps in the grade's top. ``rs_req`` reached the
+partitions by 349 ps at most, but inside the partition it fans out to the load
+enable of every slice register, which took 384 ps at 800 ps, so its budget is
+380 ps. The outputs keep 370 ps, since the partition's output paths kept at
+least 122 ps of slack within it.
+
+Registered ready
+~~~~~~~~~~~~~~~~
+
+At 800 ps, ``evt_ready``'s path into the enable of the FIFO head's clock gate
+missed setup by 17.4 ps on the 1.125 GHz layout (run P1). A clock gate checks
+its enable against the clock at the gate, which arrives earlier than at the
+flops behind it, and the path's other end is the port's 400 ps budget. In the
+grade the output register is replaced by two entries, each loaded through its
+own clock gate. A record moves from the buffer slots into the entry at the
+write pointer while fewer than two entries are held, whatever ``evt_ready``
+does. ``evt_valid`` is high while an entry is held, and ``evt_data`` is the
+entry at the read pointer. ``evt_ready`` reaches only the entry count, the read
+pointer and the register that takes a record off ``FIFO_LEVEL``, all of them
+D inputs. The select of the output multiplexer is a flop.
+
+With ``evt_ready`` high the stream still drains one record per cycle. After a
+stall with both entries held, the first edge only takes a record out, and from
+then on a record leaves and another moves in at every edge. The records, their
+order, ``evt_valid``, ``evt_data`` and ``FIFO_LEVEL`` are the same at every
+cycle as with one output register, so the Interface page does not change.
+``FIFO_LEVEL`` still drops one cycle after a record leaves, through the same
+register. The second entry only adds a place of storage, and the merge still
+grants up to a count of 514. ``make prove-ready-skid`` checks this equality at
+the FIFO's ports for the first 14 cycles from reset, with every input free
+(bounded model checking, 28 steps), covers a stall with both entries held and a
+bank read that the two forms make in different cycles, and fails as it must
+when the entry count is left out of the move. The grade's bench runs with the
+macro defined. The macro ``LTA_READY_SKID``, which ``designs/lta_top_g1250.json``
+defines, selects the two entries; without it the RTL is the 1.125 GHz grade's,
+name for name.
+
+Spare inputs timed at the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A partition input that no cell reads has no timing arc in the partition's
+views, so the top's router never times the net into it. That left
+``rs_wdata[27:24]`` as chains of about 18 buffers in the 1.125 GHz top, and the
+lock-acquired revision had to rest on a proved two-cycle exception (see
+*Timing exceptions*). In the grade, the first two spare flops of each register
+slice set sample two of the bits 31:24, which the partition reads nowhere: the
+southern set bits 24 and 25, then 26 and 27, 28 and 29, and the northern set
+30 and 31. The third flop of each set keeps its data input tied. Their setup arcs then stand in the partition's views, so the
+grade's top times every net into these pins at one cycle, and a later change
+that reads one of these bits takes the flop's output. The register decode sets
+the write data one edge before it raises ``rs_req``, so the sample that a flop
+holds at the request's edge is the request's data. The flops stay in their
+scan chains and keep their places. The top's finish stage writes the paths
+into the 32 pins to ``build/lta_top_g1250/6_final_spare_inputs.rpt``.
+
+East middle channel
+~~~~~~~~~~~~~~~~~~~
+
+Timed at 800 ps, the top's placement pulled the merge queues of the east
+column's lanes and the FIFO's output entries into the east column's middle
+channel, toward the partitions' event pins and the stream's output pins. The
+channel then held 552 flops against 257 in the 1.125 GHz top, and detailed
+routing left 19,091 violations there (run P2). In the grade the 30% density
+cap that the 1.125 GHz top sets over the channel's mouth covers the channel's
+whole length, and the top then routes with no violation (run P3).
+
 Verification
 ------------
 

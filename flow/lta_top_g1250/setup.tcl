@@ -7,5 +7,5 @@ source flow/lta_top/setup.tcl
 
 # Cap the density over the whole east middle channel, not its mouth alone. Timed at
 # 800 ps, placement filled the channel with merge-queue entries and the FIFO's output
-# stage, and the router left 19,091 violations there (run G2).
+# stage, and the router left 19,091 violations there (run P2).
 set mouth_reach 88.02
