@@ -6,7 +6,7 @@ read_constraints func
 
 # Cap the density where the east column's middle channel meets the spine (50%), in the
 # channel's mouth (30%, over mouth_reach from the spine) and where the east channel joins
-# it (40%). Filled to the global
+# it (east_density, over east_reach_south and east_reach_north). Filled to the global
 # density, these three places left the router thousands of violations on a partition
 # whose views moved by 10 ps.
 set block_db [ord::get_db_block]
@@ -21,7 +21,8 @@ set density_caps {}
 foreach {x1 y1 x2 y2 density} [list \
         [expr {$spine_east - 22}] [expr {$channel_south - 13}] $spine_east [expr {$channel_north + 12}] 50 \
         $spine_east [expr {$channel_south - 1}] [expr {$spine_east + $mouth_reach}] $channel_north 30 \
-        [expr {$die_width - 26}] [expr {$channel_south - 13}] [expr {$die_width - 1}] [expr {$channel_north + 12}] 40] {
+        [expr {$die_width - 26}] [expr {$channel_south - $east_reach_south}] [expr {$die_width - 1}] \
+        [expr {$channel_north + $east_reach_north}] $east_density] {
     set blockage [odb::dbBlockage_create $block_db [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
     $blockage setMaxDensity $density
     $blockage setSoft

@@ -16,10 +16,13 @@ set rail_pitch 0.54
 # Capture SRAMs: upright against the west side of the spine, pins toward its logic
 set macro_halo 1.08
 
-# Placement density and repair margins, and the length of the east middle channel's mouth
-# from the spine, whose density is capped
+# Placement density and repair margins, the length of the east middle channel's mouth
+# from the spine, and the reach and density of the cap where the east channel joins it
 set place_density 0.5
 set mouth_reach 22
+set east_reach_south 13
+set east_reach_north 12
+set east_density 40
 set setup_margin 10
 set routed_hold_margin 8
 

@@ -9,3 +9,13 @@ source flow/lta_top/setup.tcl
 # 800 ps, placement filled the channel with merge-queue entries and the FIFO's output
 # stage, and the router left 19,091 violations there (run P2).
 set mouth_reach 88.02
+
+# Cap the east channel at 20% for 60 um south and north of the middle channel. Timed at
+# 800 ps, the merge's registers of the east column's event ports went there, near the
+# partitions' pins, and took the data bits of their lanes' queue entries with them. Each
+# entry's gated flops then lay half in the spine and half in this strip, 100 um apart,
+# and the stage between the halves brought one entry to 693.8 ps against the 595 ps
+# insertion limit (run P4).
+set east_reach_south 60
+set east_reach_north 60
+set east_density 20
