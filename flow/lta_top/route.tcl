@@ -112,8 +112,8 @@ puts [format "report: hold repaired, setup WNS %.1f ps, hold WNS %.1f ps at slow
 # Repair setup again on the extracted wires, since the hold buffers and the moved port
 # registers cost setup on the FIFO's head paths. This round keeps the margin that the
 # hand-off SDC takes from the output paths, which can't carry the clock credit that the
-# router's own timing gives them (up to 35 ps, specification, Timing budget).
-set setup_margin 40
+# router's own timing gives them (specification, Timing budget).
+set setup_margin $handoff_margin
 source tools/hooks/route.tcl
 
 # Report the worst slew on the scan enable tree, which timing passes over

@@ -39,6 +39,10 @@ set gate_lateness 25
 # higher, or their clock gate is, to keep them well within 5% of the period of the mean
 set port_lateness 20
 
+# Setup margin of the last repair on extracted wires, for the hand-off SDC's output
+# paths, which can't carry the router's clock credit (up to 35 ps)
+set handoff_margin 40
+
 # Routing layers: M7 runs over the partitions, M8 and M9 carry power
 set signal_layers M2-M7
 set clock_layers M4-M7

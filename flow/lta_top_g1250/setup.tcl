@@ -19,3 +19,8 @@ set mouth_reach 88.02
 set east_reach_south 60
 set east_reach_north 60
 set east_density 20
+
+# Keep 60 ps in the last repair on extracted wires. The hand-off SDC takes up to 49.4 ps
+# from the grade's output paths (run P4), and with 40 ps the flat check read -4.1 ps at
+# evt_data[15], from the output stage's read pointer (run P8).
+set handoff_margin 60
