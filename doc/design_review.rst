@@ -15,8 +15,8 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
 1.0. Rows R18 and R19 come from reading release 1.1's records and working the
 1.25 GHz grade's budgets on its figures, and rows W1 to W14 from the review of the
 1.25 GHz grade, worked on the requirements, the plan's section on the grade and the
-specification's new section alone. Runs P1 to P4 are the grade's closure runs
-(``runs/p1_p4_speed_grade.rst``).
+specification's new section alone. Runs P1 to P9 are the grade's closure runs
+(``runs/p1_p9_speed_grade.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -88,14 +88,14 @@ specification's new section alone. Runs P1 to P4 are the grade's closure runs
        in R0 facing the lane logic, the eastern one mirrored and facing an
        east strip.
      - Partition runs Q1 to Q3 and CI's floorplan check (passes)
-   * - R8
+   * - R10
      - A 256x128 SRAM is 84 um long with all its pins on that edge, so in a
        45 um spine it can only face a partition or lie across the spine.
      - serious
      - Each capture SRAM stands upright against one side of the spine with
        its pins toward the spine's logic column.
      - Top runs T1 and T2, and the floorplan check of the top (passes)
-   * - R9
+   * - R10
      - 26,000 cells and four SRAMs fill 45.7% of a 92 um by 138 um core
        before taps (73 um2), port buffers (39 um2) and SRAM hold buffers
        (108 um2), so the placed partition reads 47.4%.
@@ -549,8 +549,10 @@ specification's new section alone. Runs P1 to P4 are the grade's closure runs
    * - W12
      - The channel fix of run P3 was accepted on routing alone.
      - minor
-     - P3 and P4 report their timing.
-     - Flow setup +43.0 ps and +40.5 ps at SS (runs P3 and P4)
+     - P3 and P4 report their timing and clock checks. P4 then failed the
+       insertion limit, which the east channel's cap of P8 mends.
+     - Flow setup +43.0 ps and +40.5 ps at SS (runs P3 and P4); insertion
+       577.8 ps with the cap (run P8); ``check-clock`` in the release run
    * - W13
      - The text said a record moves in at every edge while ``evt_ready`` is
        high, which is false for the first edge after a stall with two entries

@@ -1079,6 +1079,12 @@ for the 1.125 GHz grade.
    * - Density cap over the east middle channel
      - 30% over 22 um from the spine
      - 30% over the channel's whole length
+   * - Density cap over the east channel beside it
+     - 40% from 13 um south to 12 um north of the middle channel
+     - 20% from 60 um south to 60 um north of it
+   * - Setup margin of the top's last routed repair
+     - 40 ps
+     - 60 ps, since the hand-off SDC takes up to 49.4 ps from the output paths
 
 Synthesis runs at the grade's clock, which it meets by its own estimate with
 2 ps to spare in the partition. Skew, insertion delay, SLVT share, IR drop,
@@ -1151,8 +1157,8 @@ holds at the request's edge is the request's data. The flops stay in their
 scan chains and keep their places. The top's finish stage writes the paths
 into the 32 pins to ``build/lta_top_g1250/6_final_spare_inputs.rpt``.
 
-East middle channel
-~~~~~~~~~~~~~~~~~~~
+East channels
+~~~~~~~~~~~~~
 
 Timed at 800 ps, the top's placement pulled the merge queues of the east
 column's lanes and the FIFO's output entries into the east column's middle
@@ -1161,6 +1167,15 @@ channel then held 552 flops against 257 in the 1.125 GHz top, and detailed
 routing left 19,091 violations there (run P2). In the grade the 30% density
 cap that the 1.125 GHz top sets over the channel's mouth covers the channel's
 whole length, and the top then routes with no violation (run P3).
+
+That pushed the merge's registers of the east column's event ports into the east
+channel, near the partitions' pins, and the data bits of their lanes' queue entries
+followed them. Each entry's gated flops then lay half there and half in the spine, 100
+um apart, and the clock stage between the halves brought one entry to 693.8 ps against
+the 595 ps insertion limit (run P4). The grade therefore also caps the east channel at
+20% for 60 um south and north of the middle channel, which keeps the registers and the
+entries in the spine: the top's clock sinks then arrive at 538.3 to 577.8 ps at SS (run
+P8).
 
 Verification
 ------------

@@ -1,11 +1,13 @@
-P1 to P4: the 1.25 GHz grade's closure
+P1 to P9: the 1.25 GHz grade's closure
 ======================================
 
 The grade closes the design at an 800 ps core clock in the same outline, die, pins and
 floorplan (specification, *Speed grade 1.25 GHz*). Run P1 timed the 1.125 GHz layouts
 at 800 ps to find what would fail and why. P2 built both levels of the grade, P3 cured
 the top's routing, and P4 built the top again from the final form of the FIFO's RTL
-option. Figures are the flow's final report at SS (*flow*), the sign-off command's
+option, which failed the insertion-delay limit. P5 to P8 were the attempts at that, and
+P8's cap on the east channel is the grade's. P9 then kept more setup margin for the
+hand-off SDC's output paths. Figures are the flow's final report at SS (*flow*), the sign-off command's
 (*sign-off*), or the project's checks where named. Paths that touch an SRAM rest on its
 typical-only view with a 10% derate and are estimates.
 
@@ -171,5 +173,103 @@ the FIFO's ports for 14 cycles from reset, with its bad case failing (2 min 22 s
 the first, parameterized form of the RTL the same comparison passed to 16 cycles in
 11 min 20 s.
 
-Not run here: the sign-off command's whole run on both grade levels, and the grade's
-release bars, which the release run records.
+Whole sign-off runs on P2's partition and P4's top passed every check but ``record``
+(no row yet) and, at the top, ``levels`` (the partition's run had failed ``record``):
+partition setup +32.3 ps, hold +11.8 ps; top setup +49.1 ps, hold +9.9 ps.
+
+But the project's clock check failed P4's top. One merge queue entry of lane 9 reached
+693.8 ps at SS, against the 595 ps limit, and the skew across the hierarchy was 160.6 ps.
+P3, whose RTL differed only in the names of the FIFO's output stage, had read 533.6 ps.
+The entry's 79 gated flops lay in two groups 100 um apart, bits 0 to 29 in the east
+channel beside ``u_quad2`` and ``u_quad3`` and the rest in the spine, with the clock gate
+between them in the middle channel. One ``BUFx8`` there drove both halves over 51 fF of
+wire, and the next stage took 153.5 ps:
+
+::
+
+    u_merge.g_queue[9].u_queue.g_entry[0].u_gate.u_cell/GCLK (ICGx1)   1120.9
+    clkbuf_0__10188_/Y (BUFx12)                                  43.6   1164.5
+    clkbuf_3_3_0__10188_/Y (BUFx8)        2 loads, 51.2 fF       55.2   1219.6
+    clkbuf_4_5__f__10188_/Y (BUFx6f)                            153.5   1373.1
+    clkbuf_leaf_6__10188_/Y (BUFx6f)                             27.5   1400.6
+
+Every entry of the east column's lanes was split so, in release 1.1's top too, but there
+its branches kept within 562 ps. The data bits follow the merge's registers of the
+partitions' event ports (``u_merge.event_fields_q``), which placement at 800 ps put near
+the partitions' pins: 142 of them lay in the east channel.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change from P4, and the reason
+     - Latest clock sink at SS, skew across the hierarchy
+   * - P5
+     - Cap the east channel at 40% for 60 um south and north of the middle channel, to
+       keep the entries' flops out of it
+     - 645.8 ps, 154.2 ps: the cap still let the event registers in
+   * - P6
+     - No cap; every wire of the tree under 50 um (``-distance_between_buffers``), for
+       the long stage
+     - 719.6 ps already at the tree's estimate, every branch later: stopped there
+   * - P7a
+     - No cap; buffer clock wires over 100 um after the tree (``repair_clock_nets``)
+     - 637.5 ps, 114.3 ps; 13 wires buffered, setup +26.7 ps
+   * - P7b
+     - No cap; gated branches more than 10 ps late at the tree's estimate hung one
+       buffer higher (25 ps before)
+     - 693.6 ps, 164.4 ps: only two gates were late by the estimate
+   * - P7c
+     - P7a and P7b together
+     - 692.9 ps, 185.3 ps
+   * - P8
+     - Cap the east channel at 20% for 60 um south and north of the middle channel
+     - 577.8 ps, 78.8 ps; setup +40.9 ps, hold +27.3 ps at SS (*flow*), reserve use
+       2,966 edges by 3,379 tracks, 0 violations
+   * - P8, with P7a
+     - Both
+     - 632.5 ps, 112.3 ps
+   * - P8 at 10%, with P7a
+     - Both, tighter
+     - setup -153.6 ps (*flow*): the event registers too far from their pins
+
+P7a to P8's variants ran side by side in folders of their own at four threads each. The
+grade takes P8's cap alone: ``east_reach_south``, ``east_reach_north`` and
+``east_density`` in ``flow/lta_top_g1250/setup.tcl``, where the 1.125 GHz top keeps 40%
+over 13 and 12 um.
+
+P9: the hand-off SDC's margin
+-----------------------------
+
+On P8's layout every grade check passed up to the flat timing run, which read -4.1 ps at
+SS in ``func``, at ``evt_data[15]`` from the output stage's read pointer. The flat run
+times the top's ports against the hand-off SDC, whose output budgets can't carry the
+router's clock credit; on the grade's top that takes up to 49.4 ps (P4), where the top's
+last routed repair kept 40 ps, as at 1.125 GHz for 35 ps. The grade's top now keeps 60 ps
+there (``handoff_margin``). P9, built so from the route stage on P8's clock tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - P8
+     - P9
+   * - Setup at SS, *flow*
+     - +40.9 ps
+     - +61.1 ps
+   * - Flat check, ``func`` at SS, setup and hold
+     - -4.1 ps
+     - +15.6 ps (``evt_data[75]`` from the read pointer), +27.3 ps
+   * - Flat check, hold at FF
+     - not reached
+     - +8.8 ps
+   * - Latest clock sink at SS, skew across the hierarchy
+     - 577.8 ps, 78.8 ps
+     - 577.8 ps, 78.8 ps
+   * - ``rs_wdata[31:24]`` into the partitions, worst
+     - not read
+     - +104.5 ps
+
+The release run (R10) builds the grade's top with both settings from a clean checkout.
+Run R8 was the first release attempt, on P4's settings; it was stopped once P4's clock
+check had failed, and R9, on P8's, once P8's flat check had.
