@@ -330,7 +330,7 @@ signoff-%: $(BUILD)/%/views/views.done
 
 # Layout pictures of the README and the specification, scaled from each level's final picture
 .PHONY: doc-images
-doc-images: $(foreach level,$(LEVELS),doc/images/$(level).png)
+doc-images: $(foreach level,$(LEVELS) $(GRADE_LEVELS),doc/images/$(level).png)
 doc/images/%.png: $(BUILD)/%/6_final.png
 	convert $< -resize 300x -colors 256 -set comment "written by make doc-images from $<" $@
 

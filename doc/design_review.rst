@@ -445,7 +445,7 @@ specification's new section alone. Runs P1 to P9 are the grade's closure runs
        sample ``rs_wdata[31:24]``, so the partition's views carry setup arcs
        on these pins and the top times every net into them at one cycle.
      - The grade top's report of the 32 pins: all timed at one cycle, worst
-       setup slack +146.8 ps at SS (run P4)
+       setup slack +104.5 ps at SS (run R10; +146.8 ps in run P4)
    * - R19
      - ``evt_ready`` drives the enable of the FIFO head's clock gate with no
        register between. At 800 ps it missed setup by 17.4 ps on the
@@ -494,7 +494,8 @@ specification's new section alone. Runs P1 to P9 are the grade's closure runs
      - Timed on the grade's layouts. The select flop is not copied, since the
        path passes.
      - ``evt_data`` from the read pointer +47.1 ps in the top (run P4) and
-       +21.8 ps in the flat check, the flat run's worst path (run P3)
+       +15.6 ps in the flat check, the flat run's worst path, once the top's last
+       repair keeps 60 ps (runs P9 and R10)
    * - W5
      - The lock path's margin of 80 ps at placement must also cover skew and
        derate, and useful skew can only trade the lock path against the
@@ -535,7 +536,7 @@ specification's new section alone. Runs P1 to P9 are the grade's closure runs
      - The 32 newly timed spare inputs were expected to fail in ``u_quad1``.
      - minor
      - Timed at one cycle with the flops where the spare query placed them.
-     - Worst +146.8 ps over the 32 pins (run P4)
+     - Worst +104.5 ps over the 32 pins (run R10)
    * - W11
      - A spare flop that samples ``rs_wdata`` every cycle holds the value of
        the cycle before, the map from flop to bit was not given, and eight of

@@ -328,6 +328,80 @@ write-data and read-data bits 27:24 to and from each partition unchanged, so
 the revision needs no change at the top's layout. Its timing adds one
 exception, given in the weaknesses below.
 
+The 1.25 GHz grade
+------------------
+
+The faster grade is the same block, closed with an 800 ps core clock
+(``lta_top_g1250``, with ``lta_quad_g1250`` inside). Its outline, pins, pin
+layers, supply pins, bump plan, scan ports and reset behaviour are those
+above, so it drops into the same place in the chip. ``make grade`` builds its
+hand-off views into ``build/lta_quad_g1250/views/`` and
+``build/lta_top_g1250/views/``, with the same files and names as above.
+
+The chip's side of each port gets less time. The budgets count from the mean
+clock arrival at the top's registers, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block, 1.125 GHz
+     - Budget outside the block, 1.25 GHz
+   * - ``lane_valid``, ``lane_data`` (in)
+     - 400 ps
+     - 360 ps
+   * - ``evt_valid``, ``evt_data`` (out), ``evt_ready`` (in)
+     - 445 ps
+     - 400 ps
+   * - ``reg_*`` (in and out), on ``clk_reg``
+     - 4 ns
+     - 4 ns
+
+In this grade ``evt_ready`` reaches only flops inside the block, and
+``evt_data`` leaves through a 2:1 multiplexer after its two output registers.
+The stream's behaviour at the ports is the same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``, mean arrival at the top's registers, early / late
+     - 514.3 / 594.5
+     - 362.9 / 415.8
+     - 275.6 / 315.0
+   * - ``clk_reg``, mean arrival at the top's registers, early / late
+     - 172.1 / 197.1
+     - 121.9 / 140.1
+     - 93.6 / 107.3
+
+These arrivals are read from the grade's hand-off SDC of each corner (run
+R10). The grade needs no timing exception of its own: the register crossing
+and reset bounds are those above at one 800 ps period. The write-data bits
+31:24 into each partition are timed at one cycle, so a later metal-only change
+that reads them needs no exception either.
+
+The grade draws more power, from sign-off's figure on the bench's sustained
+workload at each grade's own clock (SRAMs included, an estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.125 GHz (run R7)
+     - 1.25 GHz (run R10)
+   * - ``lta_quad``, each
+     - 29.77 mW
+     - 31.54 mW
+   * - ``lta_top`` with its four partitions
+     - 150.99 mW
+     - 160.64 mW
+   * - Static IR drop, ``lta_quad`` and ``lta_top``
+     - 0.44% and 1.59%
+     - 0.46% and 1.68%
+
 Known weaknesses
 ----------------
 
@@ -352,6 +426,11 @@ be judged at the layout, not only at the timing reports.
   (``constraints/lta_top_eco3.func.sdc``), which ``make prove-multicycle``
   proves. Chip-level timing of the C stepping must carry the same exception;
   a flat run without it fails these four nets.
+* In the 1.25 GHz grade the tightest path is ``evt_data`` from the output
+  stage's read pointer, and the latest clock sinks are the merge queues of
+  the east column's lanes, which hold their place in the spine only under the
+  grade's density caps (run P8). A change near the east channels must be
+  judged at the block's clock check.
 * ``ts_value`` carries 24 bits, so the history records' timestamps wrap every
   14.9 ms; the events carry the whole 48-bit count.
 * The hand-off SDC is up to 35 ps more pessimistic than the block's own

@@ -1086,6 +1086,10 @@ for the 1.125 GHz grade.
      - 40 ps
      - 60 ps, since the hand-off SDC takes up to 49.4 ps from the output paths
 
+.. image:: images/lta_top_g1250.png
+   :width: 260
+   :alt: Routed top level of the 1.25 GHz grade
+
 Synthesis runs at the grade's clock, which it meets by its own estimate with
 2 ps to spare in the partition. Skew, insertion delay, SLVT share, IR drop,
 utilization and the die-area goals are the 1.125 GHz grade's.

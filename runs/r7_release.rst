@@ -38,7 +38,7 @@ launch. Commit ``6996354`` adds:
   one-cycle timing gives (k-induction, depth 24 steps, 12 cycles). A cover reaches a
   clearing write, and the same proof with three periods fails, as it must. The proof
   reads the RTL; the revised partition's layout is proved equal to that RTL by sign-off's
-  ``equiv`` and the project's eqcheck proof. The revision's sign-off rule depends on the
+  ``equiv`` and the project's equivalence proof. The revision's sign-off rule depends on the
   proof, and CI runs it.
 
 Before the clean run, ``signoff run signoff/lta_top_eco3.toml --only slack,sdc,exceptions``

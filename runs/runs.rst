@@ -273,3 +273,93 @@ folder, one page per decision.
      - 0
      - as R6
      - :doc:`r7_release`
+   * - P1
+     - both, release 1.1's layouts timed at 800 ps
+     - timing only, by class
+     - -49.2 partition, -48.5 top (*flow*, sign-off's parasitics)
+     - -1,740 and -513 (endpoints under 50 ps)
+     - n/a
+     - 0
+     - 0
+     - as R7
+     - :doc:`p1_p9_speed_grade`
+   * - P2
+     - both, 1.25 GHz grade, first build
+     - partition GDS; top stopped after detailed routing
+     - +32.3 partition *sign-off*
+     - 0
+     - +11.8 partition at FF *sign-off*
+     - 0 (top: 5,713 edges in the reserve)
+     - 0 partition; 19,091 top
+     - 2,422 partition
+     - :doc:`p1_p9_speed_grade`
+   * - P3
+     - top, the whole east middle channel capped
+     - GDS, views, grade checks
+     - +43.0 *flow*, +43.7 *sign-off*
+     - 0
+     - +6.4 at FF *sign-off*
+     - 0 (4,253 edges in the reserve)
+     - 0
+     - not read
+     - :doc:`p1_p9_speed_grade`
+   * - P4
+     - top, the final form of the RTL option
+     - GDS, sign-off; clock check failed (693.8 ps)
+     - +40.5 *flow*, +49.1 *sign-off*
+     - 0
+     - +9.9 at FF *sign-off*
+     - 0 (2,159 edges in the reserve)
+     - 0
+     - 6,376 top's own
+     - :doc:`p1_p9_speed_grade`
+   * - P5 to P7
+     - top, five attempts at the late gated branches
+     - GDS, clock check failed (637.5 ps at best)
+     - +11.1 to +50.1 *flow*
+     - 0
+     - +8.1 to +10.2 at FF *flow*
+     - 0
+     - 0
+     - not read
+     - :doc:`p1_p9_speed_grade`
+   * - P8
+     - top, the east channel capped beside the middle channel
+     - GDS, views, clock check passed; flat check failed (-4.1 ps)
+     - +40.9 *flow*
+     - 0
+     - +8.8 at FF *flow*
+     - 0 (2,966 edges in the reserve)
+     - 0
+     - not read
+     - :doc:`p1_p9_speed_grade`
+   * - P9
+     - top, 60 ps kept for the hand-off SDC
+     - GDS, views, every grade check
+     - +61.1 *flow*, +65.1 *sign-off*; flat +15.6
+     - 0
+     - +8.3 at FF *sign-off*
+     - 0
+     - 0
+     - not read
+     - :doc:`p1_p9_speed_grade`
+   * - R8, R9
+     - all ten configurations, release 1.2, first attempts
+     - stopped by hand: P4's clock check, then P8's flat check
+     - as P4 and P8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`p1_p9_speed_grade`
+   * - R10
+     - all ten configurations, release 1.2
+     - sign-off of all ten and the grade's release bars, from a clean checkout
+     - +32.3 partition, +65.1 top of the grade *sign-off*; release 1.1 as R7
+     - 0
+     - +11.8 partition, +8.3 top of the grade *sign-off*
+     - 0
+     - 0
+     - 2,422 partition; 6,410 top's own
+     - :doc:`r10_release`

@@ -62,6 +62,21 @@ lta_quad_eco3,setup_slack_ns,0.039078
 lta_quad_eco3,synth_cells,12627
 lta_quad_eco3,timed_endpoints,14352
 lta_quad_eco3,wire_length_um,96811.1
+lta_quad_g1250,bench_cycles,4096
+lta_quad_g1250,bench_drain_records_per_cycle,1
+lta_quad_g1250,bench_lane_words_per_cycle,16
+lta_quad_g1250,cell_area_um2,2422.42
+lta_quad_g1250,core_area_um2,11127.5
+lta_quad_g1250,die_area_um2,11597.5
+lta_quad_g1250,excepted_endpoints,0
+lta_quad_g1250,exceptions,2
+lta_quad_g1250,hold_slack_ns,0.011811
+lta_quad_g1250,period_ns,0.8
+lta_quad_g1250,power_mw,31.5431
+lta_quad_g1250,setup_slack_ns,0.032285
+lta_quad_g1250,synth_cells,12659
+lta_quad_g1250,timed_endpoints,14352
+lta_quad_g1250,wire_length_um,98258.1
 lta_top,bench_cycles,4096
 lta_top,bench_drain_records_per_cycle,1
 lta_top,bench_lane_words_per_cycle,16
@@ -127,3 +142,19 @@ lta_top_eco3,setup_slack_ns,0.035833
 lta_top_eco3,synth_cells,16855
 lta_top_eco3,timed_endpoints,40072
 lta_top_eco3,wire_length_um,456089
+lta_top_g1250,bench_cycles,4096
+lta_top_g1250,bench_drain_records_per_cycle,1
+lta_top_g1250,bench_lane_words_per_cycle,16
+lta_top_g1250,cell_area_um2,6409.76
+lta_top_g1250,core_area_um2,75193.5
+lta_top_g1250,die_area_um2,76386.4
+lta_top_g1250,excepted_endpoints,356
+lta_top_g1250,exceptions,18
+lta_top_g1250,hold_slack_ns,0.008326
+lta_top_g1250,max_delays_ns,10.8
+lta_top_g1250,period_ns,0.8
+lta_top_g1250,power_mw,160.856
+lta_top_g1250,setup_slack_ns,0.06507
+lta_top_g1250,synth_cells,17122
+lta_top_g1250,timed_endpoints,40450
+lta_top_g1250,wire_length_um,496944
