@@ -12,7 +12,15 @@ GRADE := g1250
 GRADE_PARTITION := $(PARTITION)_$(GRADE)
 GRADE_TOP := $(TOP)_$(GRADE)
 GRADE_LEVELS := $(GRADE_PARTITION) $(GRADE_TOP)
-module_of = $(patsubst %_$(GRADE),%,$(1))
+
+# The power-recovered build of the 1.125 GHz grade builds the same modules with the
+# options of its design files, each in a folder of its own, with the settings of
+# flow/LEVEL_lp on top of the base's
+LP := lp
+LP_PARTITION := $(PARTITION)_$(LP)
+LP_TOP := $(TOP)_$(LP)
+LP_LEVELS := $(LP_PARTITION) $(LP_TOP)
+module_of = $(patsubst %_$(LP),%,$(patsubst %_$(GRADE),%,$(1)))
 STAGES := synth floorplan place cts route final views
 
 include tools/flow.mk
@@ -28,6 +36,10 @@ RTL_$(GRADE_PARTITION) := $(call design_files,$(GRADE_PARTITION))
 RTL_$(GRADE_TOP) := $(call design_files,$(GRADE_TOP))
 DEFINES_$(GRADE_PARTITION) := $(call design_defines,$(GRADE_PARTITION))
 DEFINES_$(GRADE_TOP) := $(call design_defines,$(GRADE_TOP))
+RTL_$(LP_PARTITION) := $(call design_files,$(LP_PARTITION))
+RTL_$(LP_TOP) := $(call design_files,$(LP_TOP))
+DEFINES_$(LP_PARTITION) := $(call design_defines,$(LP_PARTITION))
+DEFINES_$(LP_TOP) := $(call design_defines,$(LP_TOP))
 
 # Target checks that sign-off does not make, and the late changes
 -include tools/checks.mk
@@ -38,7 +50,7 @@ MACROS_lta_quad := fakeram_256x64
 MACROS_lta_top := fakeram_256x128
 RESETS_lta_quad := rst_core_n
 RESETS_lta_top := rst_core_n rst_reg_n
-$(foreach level,$(LEVELS),$(eval MACROS_$(level)_$(GRADE) := $(MACROS_$(level))) $(eval RESETS_$(level)_$(GRADE) := $(RESETS_$(level))))
+$(foreach variant,$(GRADE) $(LP),$(foreach level,$(LEVELS),$(eval MACROS_$(level)_$(variant) := $(MACROS_$(level))) $(eval RESETS_$(level)_$(variant) := $(RESETS_$(level)))))
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -54,6 +66,9 @@ MACRO_LIBS_lta_top = $(call macro_libs,lta_top) $(if $(QUAD_BLACKBOX),,$(QUAD_VI
 GRADE_QUAD_VIEWS := $(BUILD)/$(GRADE_PARTITION)/views
 MACRO_LIBS_$(GRADE_PARTITION) = $(MACRO_LIBS_lta_quad)
 MACRO_LIBS_$(GRADE_TOP) = $(call macro_libs,lta_top) $(GRADE_QUAD_VIEWS)/$(PARTITION)_slow.lib
+LP_QUAD_VIEWS := $(BUILD)/$(LP_PARTITION)/views
+MACRO_LIBS_$(LP_PARTITION) = $(MACRO_LIBS_lta_quad)
+MACRO_LIBS_$(LP_TOP) = $(call macro_libs,lta_top) $(LP_QUAD_VIEWS)/$(PARTITION)_slow.lib
 
 # The top's layout reads the partition's hand-off views
 QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
@@ -62,6 +77,9 @@ $(BUILD)/$(TOP)/floorplan.stamp: $(QUAD_VIEW_FILES)
 GRADE_QUAD_VIEW_FILES := $(GRADE_QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(GRADE_QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
 $(GRADE_QUAD_VIEW_FILES): $(GRADE_QUAD_VIEWS)/views.done ;
 $(BUILD)/$(GRADE_TOP)/floorplan.stamp: $(GRADE_QUAD_VIEW_FILES)
+LP_QUAD_VIEW_FILES := $(LP_QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(LP_QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
+$(LP_QUAD_VIEW_FILES): $(LP_QUAD_VIEWS)/views.done ;
+$(BUILD)/$(LP_TOP)/floorplan.stamp: $(LP_QUAD_VIEW_FILES)
 
 .PHONY: all $(STAGES) signoff ci-flow clean-layout FORCE
 .SECONDEXPANSION:
@@ -72,8 +90,9 @@ all: final
 
 # Stages of every level
 $(foreach stage,$(STAGES),$(eval $(stage): $(foreach level,$(LEVELS),$(stage)-$(level))))
-.PHONY: grade
+.PHONY: grade lp
 grade: $(foreach level,$(GRADE_LEVELS),views-$(level))
+lp: $(foreach level,$(LP_LEVELS),views-$(level))
 synth-%: $(BUILD)/%/1_synth.v ;
 floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 place-%: $(BUILD)/%/3_place.odb ;
@@ -95,7 +114,8 @@ base_script = $(if $(filter-out $(1),$(call module_of,$(1))),flow/$(call module_
 common_scripts = flow/common/setup.tcl flow/$(1)/setup.tcl $(call base_script,$(1),setup.tcl) constraints/$(1).func.sdc
 stage_scripts = flow/$(1)/$(2) $(call base_script,$(1),$(2))
 floorplan_scripts = $(common_scripts) $(call stage_scripts,$(1),floorplan.tcl) flow/$(call module_of,$(1))/pdn.tcl flow/common/scan_swap.tcl
-place_scripts = $(common_scripts) $(call stage_scripts,$(1),place.tcl) flow/common/spares.tcl flow/common/scan_stitch.tcl
+place_scripts = $(common_scripts) $(call stage_scripts,$(1),place.tcl) flow/common/spares.tcl flow/common/scan_stitch.tcl \
+    flow/common/group_gates.tcl
 cts_scripts = $(common_scripts) $(call stage_scripts,$(1),cts.tcl) flow/common/clock.tcl
 route_scripts = $(common_scripts) $(call stage_scripts,$(1),route.tcl) tools/hooks/route.tcl
 final_scripts = $(common_scripts) $(call stage_scripts,$(1),finish.tcl) flow/common/spares.tcl flow/common/eco_splice.tcl flow/common/gds_merge.py
@@ -290,33 +310,51 @@ signoff-checks: views-$(PARTITION) views-$(TOP)
 prove-grade: $(BUILD)/$(GRADE_PARTITION)/views/views.done
 	$(call prove,$(GRADE_PARTITION),$(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION).v,$(RTL_$(GRADE_PARTITION)),$(call macro_libs,$(GRADE_PARTITION)),$(PARTITION))
 
-# Target checks of the 1.25 GHz grade, on its own layouts, netlists and views
-GRADE_CHECKS := $(BUILD)/checks_$(GRADE)
-GRADE_NETLISTS = $(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION).v $(BUILD)/$(GRADE_TOP)/views/$(TOP).v
-GRADE_HIERARCHY = QUAD_NETLIST=$(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION).v TOP_NETLIST=$(BUILD)/$(GRADE_TOP)/views/$(TOP).v \
-    QUAD_SPEF='$(BUILD)/$(GRADE_PARTITION)/views/$(PARTITION)_{role}.spef' TOP_SPEF='$(BUILD)/$(GRADE_TOP)/views/$(TOP)_{role}.spef' \
-    TOP_SDC='constraints/$(GRADE_TOP).{mode}.sdc' FLAT_SDC='$(BUILD)/$(GRADE_TOP)/views/$(TOP).{mode}.{corner}.sdc' \
-    QUAD_CHAINS=$(BUILD)/$(GRADE_PARTITION)/scan_chains.txt TOP_CHAINS=$(BUILD)/$(GRADE_TOP)/scan_chains.txt CHECKS=$(GRADE_CHECKS)
-GRADE_RESET_RTL = $(foreach define,$(DEFINES_$(GRADE_TOP)),-D $(define)) $(sort $(wildcard rtl/*.v)) tb/models/ICGx1_ASAP7_75t_R.v
+# Target checks of a build of its own (the 1.25 GHz grade, the power-recovered build), on
+# its own layouts, netlists and views: $(call variant_checks,VARIANT,PERIOD_PS)
+variant_checks_dir = $(BUILD)/checks_$(1)
+variant_netlists = $(BUILD)/$(PARTITION)_$(1)/views/$(PARTITION).v $(BUILD)/$(TOP)_$(1)/views/$(TOP).v
+variant_hierarchy = QUAD_NETLIST=$(BUILD)/$(PARTITION)_$(1)/views/$(PARTITION).v TOP_NETLIST=$(BUILD)/$(TOP)_$(1)/views/$(TOP).v \
+    QUAD_SPEF='$(BUILD)/$(PARTITION)_$(1)/views/$(PARTITION)_{role}.spef' TOP_SPEF='$(BUILD)/$(TOP)_$(1)/views/$(TOP)_{role}.spef' \
+    TOP_SDC='constraints/$(TOP)_$(1).{mode}.sdc' FLAT_SDC='$(BUILD)/$(TOP)_$(1)/views/$(TOP).{mode}.{corner}.sdc' \
+    QUAD_CHAINS=$(BUILD)/$(PARTITION)_$(1)/scan_chains.txt TOP_CHAINS=$(BUILD)/$(TOP)_$(1)/scan_chains.txt CHECKS=$(call variant_checks_dir,$(1))
+variant_reset_rtl = $(foreach define,$(DEFINES_$(TOP)_$(1)),-D $(define)) $(sort $(wildcard rtl/*.v)) tb/models/ICGx1_ASAP7_75t_R.v
+define variant_checks
+	$(MAKE) --no-print-directory check-bumps BUMP_CONFIGS=signoff/$(TOP)_$(1).toml
+	$(MAKE) --no-print-directory check-margins MARGINS_LOG=$(BUILD)/$(PARTITION)_$(1)/3_place.log \
+	    MARGINS_BLOCK=$(PARTITION)_$(1) MARGINS_PERIOD=$(2)
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=route FLOORPLAN_DEF=$(BUILD)/$(PARTITION)_$(1)/6_final.def \
+	    FLOORPLAN_CHAINS=$(BUILD)/$(PARTITION)_$(1)/scan_chains.txt FLOORPLAN_SETTINGS="flow/$(PARTITION)/setup.tcl flow/$(PARTITION)_$(1)/setup.tcl"
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route FLOORPLAN_DEF=$(BUILD)/$(TOP)_$(1)/6_final.def \
+	    FLOORPLAN_CHAINS=$(BUILD)/$(TOP)_$(1)/scan_chains.txt FLOORPLAN_SETTINGS="flow/$(TOP)/setup.tcl flow/$(TOP)_$(1)/setup.tcl" \
+	    QUAD_LEF=$(BUILD)/$(PARTITION)_$(1)/views/$(PARTITION).lef
+	$(MAKE) --no-print-directory check-slvt SLVT_QUAD=$(BUILD)/$(PARTITION)_$(1)/6_final.def SLVT_TOP=$(BUILD)/$(TOP)_$(1)/6_final.def
+	$(MAKE) --no-print-directory check-clock check-flat check-scan $(call variant_hierarchy,$(1))
+	$(MAKE) --no-print-directory check-views CHECKS=$(call variant_checks_dir,$(1)) VIEWS_NETLIST='$(BUILD)/{level}_$(1)/views/{level}.v' \
+	    VIEWS_SPEF='$(BUILD)/{level}_$(1)/views/{level}_{corner}.spef' VIEWS_SDC='$(BUILD)/{level}_$(1)/views/{level}.{mode}.{corner}.sdc' \
+	    VIEWS_REFERENCE='$(BUILD)/{level}_$(1)/port_slack/{mode}.{corner}.txt' \
+	    VIEWS_BLOCK='$(PARTITION)=$(BUILD)/$(PARTITION)_$(1)/views/$(PARTITION)_{corner}.lib'
+	$(MAKE) --no-print-directory check-reset RESET_RTL="$(call variant_reset_rtl,$(1))" RESET_NETLISTS="$(call variant_netlists,$(1))" \
+	    CHECKS=$(call variant_checks_dir,$(1))
+endef
+
 .PHONY: signoff-checks-$(GRADE)
 signoff-checks-$(GRADE): views-$(GRADE_PARTITION) views-$(GRADE_TOP)
-	$(MAKE) --no-print-directory check-bumps BUMP_CONFIGS=signoff/$(GRADE_TOP).toml
-	$(MAKE) --no-print-directory check-margins MARGINS_LOG=$(BUILD)/$(GRADE_PARTITION)/3_place.log \
-	    MARGINS_BLOCK=$(GRADE_PARTITION) MARGINS_PERIOD=800
-	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=route FLOORPLAN_DEF=$(BUILD)/$(GRADE_PARTITION)/6_final.def \
-	    FLOORPLAN_CHAINS=$(BUILD)/$(GRADE_PARTITION)/scan_chains.txt FLOORPLAN_SETTINGS="flow/$(PARTITION)/setup.tcl flow/$(GRADE_PARTITION)/setup.tcl"
-	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route FLOORPLAN_DEF=$(BUILD)/$(GRADE_TOP)/6_final.def \
-	    FLOORPLAN_CHAINS=$(BUILD)/$(GRADE_TOP)/scan_chains.txt FLOORPLAN_SETTINGS="flow/$(TOP)/setup.tcl flow/$(GRADE_TOP)/setup.tcl" \
-	    QUAD_LEF=$(GRADE_QUAD_VIEWS)/$(PARTITION).lef
-	$(MAKE) --no-print-directory check-slvt SLVT_QUAD=$(BUILD)/$(GRADE_PARTITION)/6_final.def SLVT_TOP=$(BUILD)/$(GRADE_TOP)/6_final.def
-	$(MAKE) --no-print-directory check-clock check-flat check-scan $(GRADE_HIERARCHY)
-	$(MAKE) --no-print-directory check-views CHECKS=$(GRADE_CHECKS) VIEWS_NETLIST='$(BUILD)/{level}_$(GRADE)/views/{level}.v' \
-	    VIEWS_SPEF='$(BUILD)/{level}_$(GRADE)/views/{level}_{corner}.spef' VIEWS_SDC='$(BUILD)/{level}_$(GRADE)/views/{level}.{mode}.{corner}.sdc' \
-	    VIEWS_REFERENCE='$(BUILD)/{level}_$(GRADE)/port_slack/{mode}.{corner}.txt' \
-	    VIEWS_BLOCK='$(PARTITION)=$(GRADE_QUAD_VIEWS)/$(PARTITION)_{corner}.lib'
-	$(MAKE) --no-print-directory check-reset RESET_RTL="$(GRADE_RESET_RTL)" RESET_NETLISTS="$(GRADE_NETLISTS)" CHECKS=$(GRADE_CHECKS)
+	$(call variant_checks,$(GRADE),800)
 	$(MAKE) --no-print-directory prove-grade prove-ready-skid
 	@echo "signoff-checks-$(GRADE): every target check of the grade passed, but those listed open in signoff/pending"
+
+# Prove the power-recovered build's final partition netlist equal to its RTL
+.PHONY: prove-lp
+prove-lp: $(BUILD)/$(LP_PARTITION)/views/views.done
+	$(call prove,$(LP_PARTITION),$(BUILD)/$(LP_PARTITION)/views/$(PARTITION).v,$(RTL_$(LP_PARTITION)),$(call macro_libs,$(LP_PARTITION)),$(PARTITION))
+
+# Target checks of the power-recovered build, on its own layouts, netlists and views
+.PHONY: signoff-checks-$(LP)
+signoff-checks-$(LP): views-$(LP_PARTITION) views-$(LP_TOP)
+	$(call variant_checks,$(LP),888.9)
+	$(MAKE) --no-print-directory prove-lp
+	@echo "signoff-checks-$(LP): every target check of the power-recovered build passed, but those listed open in signoff/pending"
 
 # Sign-off of every level, and of each late change where its rules are present, then of
 # the grade. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, and
@@ -324,13 +362,14 @@ signoff-checks-$(GRADE): views-$(GRADE_PARTITION) views-$(GRADE_TOP)
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2 3,signoff-$(TOP)_eco$(n)))
 GRADE_SIGNOFF := signoff-checks-$(GRADE) $(foreach level,$(GRADE_LEVELS),signoff-$(level))
-signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(GRADE_SIGNOFF)
+LP_SIGNOFF := signoff-checks-$(LP) $(foreach level,$(LP_LEVELS),signoff-$(level))
+signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(GRADE_SIGNOFF) $(LP_SIGNOFF)
 signoff-%: $(BUILD)/%/views/views.done
 	signoff run signoff/$*.toml $(or $(SIGNOFF_FLAGS_$*),$(SIGNOFF_FLAGS))
 
 # Layout pictures of the README and the specification, scaled from each level's final picture
 .PHONY: doc-images
-doc-images: $(foreach level,$(LEVELS) $(GRADE_LEVELS),doc/images/$(level).png)
+doc-images: $(foreach level,$(LEVELS) $(GRADE_LEVELS) $(LP_LEVELS),doc/images/$(level).png)
 doc/images/%.png: $(BUILD)/%/6_final.png
 	convert $< -resize 300x -colors 256 -set comment "written by make doc-images from $<" $@
 

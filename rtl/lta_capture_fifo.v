@@ -77,8 +77,32 @@ module lta_capture_fifo (
     wire [127:0] read_data_1;
     // verilator lint_on UNUSEDSIGNAL
 
+`ifdef LTA_SRAM_GATE
+    // Clock each bank only in the cycles that write or read it
+    wire bank_clk_0;
+    wire bank_clk_1;
+
+    lta_clock_gate u_bank_gate_0 (
+        .clk         (clk),
+        .enable      (write_0 | read_0),
+        .test_enable (scan_en),
+        .gated_clk   (bank_clk_0)
+    );
+
+    lta_clock_gate u_bank_gate_1 (
+        .clk         (clk),
+        .enable      (write_1 | read_1),
+        .test_enable (scan_en),
+        .gated_clk   (bank_clk_1)
+    );
+`endif
+
     lta_sram_256x128 u_bank0 (
+`ifdef LTA_SRAM_GATE
+        .clk        (bank_clk_0),
+`else
         .clk        (clk),
+`endif
         .enable     (write_0 | read_0),
         .write      (write_0),
         .address    (write_0 ? write_count_0[7:0] : read_count_0[7:0]),
@@ -87,7 +111,11 @@ module lta_capture_fifo (
     );
 
     lta_sram_256x128 u_bank1 (
+`ifdef LTA_SRAM_GATE
+        .clk        (bank_clk_1),
+`else
         .clk        (clk),
+`endif
         .enable     (write_1 | read_1),
         .write      (write_1),
         .address    (write_1 ? write_count_1[7:0] : read_count_1[7:0]),

@@ -94,8 +94,25 @@ module lta_history (
     end
 
     // History SRAM
+`ifdef LTA_SRAM_GATE
+    // Clock the SRAM only in the cycles that access it. The access enable is a register, so
+    // the gate passes the edge that samples it; between accesses the SRAM keeps its read
+    // data, which the holding register has taken one cycle after the read.
+    wire sram_clk;
+
+    lta_clock_gate u_sram_gate (
+        .clk         (clk),
+        .enable      (sram_enable),
+        .test_enable (scan_en),
+        .gated_clk   (sram_clk)
+    );
+
+    lta_sram_256x64 u_sram (
+        .clk          (sram_clk),
+`else
     lta_sram_256x64 u_sram (
         .clk          (clk),
+`endif
         .chip_enable  (sram_enable),
         .write_enable (sram_write),
         .address      (sram_address),

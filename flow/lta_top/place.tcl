@@ -38,6 +38,17 @@ file copy -force $build/scan_chains.txt $build/scan_chains_placed.txt
 # Place again for timing and room for routes, with the chains: the spine's middle,
 # where both columns' channels meet it, is the most crowded place of the top
 global_placement -timing_driven -routability_driven -density $place_density
+
+# Pull each listed clock gate's registers round it, where a build lists them, and spread
+# the cells again from there for density and room for routes
+if {[info exists gate_groups]} {
+    source flow/common/group_gates.tcl
+    set widest [widest_group $gate_groups]
+    lassign [group_gates $gate_groups $group_radius] group_count moved
+    global_placement -incremental -routability_driven -density $place_density
+    puts [format "report: %d clock-gate groups, %d registers pulled within %.1f um, widest %.1f um before and %.1f um after spreading" \
+        $group_count $moved $group_radius $widest [widest_group $gate_groups]]
+}
 estimate_parasitics -placement
 puts "report: global placement, setup WNS [format %.1f [sta::worst_slack -max]] ps"
 

@@ -1,0 +1,3 @@
+# lta_top clock tree, power-recovered build
+
+source flow/lta_top/cts.tcl

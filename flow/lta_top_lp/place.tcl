@@ -1,0 +1,3 @@
+# lta_top placement, power-recovered build
+
+source flow/lta_top/place.tcl

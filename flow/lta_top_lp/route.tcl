@@ -1,0 +1,3 @@
+# lta_top routing, power-recovered build
+
+source flow/lta_top/route.tcl
