@@ -1,4 +1,4 @@
-# Clock-gate groups
+# Clock gates at their registers
 
 # Find the registers behind a clock gate's output
 proc gate_sinks {gate} {
@@ -15,7 +15,7 @@ proc gate_sinks {gate} {
     return [lsort -unique $sinks]
 }
 
-# Find the median of a group's cell centres
+# Find the median of the cells' centres
 proc group_centre {insts} {
     set xs {}
     set ys {}
@@ -28,72 +28,37 @@ proc group_centre {insts} {
     return [list [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]]
 }
 
-# Measure the farthest cell of a group from its centre, in um
-proc group_spread {insts centre} {
+# Measure a cell's distance from a point, in um
+proc centre_distance {inst centre} {
     lassign $centre cx cy
-    set spread 0
-    foreach inst $insts {
-        set box [$inst getBBox]
-        set dx [expr {([$box xMin] + [$box xMax]) / 2 - $cx}]
-        set dy [expr {([$box yMin] + [$box yMax]) / 2 - $cy}]
-        set spread [expr {max($spread, abs($dx) + abs($dy))}]
-    }
-    return [expr {$spread / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-}
-
-# Move a cell's centre to a point
-proc move_centre {inst x y} {
     set box [$inst getBBox]
-    set width [expr {[$box xMax] - [$box xMin]}]
-    set height [expr {[$box yMax] - [$box yMin]}]
-    $inst setLocation [expr {round($x - $width / 2.0)}] [expr {round($y - $height / 2.0)}]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $cx) + abs(([$box yMin] + [$box yMax]) / 2 - $cy)}]
+    return [ord::dbu_to_microns $distance]
 }
 
-# Find the clock gates of a pattern that drive registers
-proc grouped_gates {pattern} {
-    set gates {}
+# Put each clock gate of the pattern at the median of its registers, so that the branch it
+# drives reaches no farther than its farthest register from that point
+proc centre_gates {pattern} {
+    set count 0
+    set before 0
+    set reach 0
     foreach gate [[ord::get_db_block] getInsts] {
-        if {[string match $pattern [$gate getName]] && [llength [gate_sinks $gate]]} {
-            lappend gates $gate
-        }
-    }
-    if {![llength $gates]} {
-        error "no clock gate matches $pattern"
-    }
-    return $gates
-}
-
-# Measure the widest group of a pattern, in um
-proc widest_group {pattern} {
-    set widest 0
-    foreach gate [grouped_gates $pattern] {
+        if {![string match $pattern [$gate getName]]} continue
         set sinks [gate_sinks $gate]
-        set widest [expr {max($widest, [group_spread [concat $sinks [list $gate]] [group_centre $sinks]])}]
-    }
-    return $widest
-}
-
-# Pull each group's registers within the radius of their median and put the gate there
-proc group_gates {pattern radius_um} {
-    set radius [ord::microns_to_dbu $radius_um]
-    set moved 0
-    set gates [grouped_gates $pattern]
-    foreach gate $gates {
-        set sinks [gate_sinks $gate]
-        lassign [group_centre $sinks] cx cy
+        if {![llength $sinks]} continue
+        set centre [group_centre $sinks]
+        set before [expr {max($before, [centre_distance $gate $centre])}]
         foreach inst $sinks {
-            if {[$inst isFixed]} continue
-            set box [$inst getBBox]
-            set dx [expr {([$box xMin] + [$box xMax]) / 2.0 - $cx}]
-            set dy [expr {([$box yMin] + [$box yMax]) / 2.0 - $cy}]
-            set distance [expr {abs($dx) + abs($dy)}]
-            if {$distance > $radius} {
-                set scale [expr {$radius / $distance}]
-                move_centre $inst [expr {$cx + $dx * $scale}] [expr {$cy + $dy * $scale}]
-                incr moved
-            }
+            set reach [expr {max($reach, [centre_distance $inst $centre])}]
         }
-        move_centre $gate $cx $cy
+        set box [$gate getBBox]
+        lassign $centre cx cy
+        $gate setLocation [expr {$cx - ([$box xMax] - [$box xMin]) / 2}] [expr {$cy - ([$box yMax] - [$box yMin]) / 2}]
+        incr count
     }
-    return [list [llength $gates] $moved]
+    if {$count == 0} {
+        error "no clock gate of $pattern drives registers"
+    }
+    puts [format "report: %d clock gates put at their registers' median, up to %.1f um from it before; farthest register %.1f um from its gate's median" \
+        $count $before $reach]
 }

@@ -39,15 +39,10 @@ file copy -force $build/scan_chains.txt $build/scan_chains_placed.txt
 # where both columns' channels meet it, is the most crowded place of the top
 global_placement -timing_driven -routability_driven -density $place_density
 
-# Pull each listed clock gate's registers round it, where a build lists them, and spread
-# the cells again from there for density and room for routes
+# Put each listed clock gate at its registers, where a build lists them
 if {[info exists gate_groups]} {
     source flow/common/group_gates.tcl
-    set widest [widest_group $gate_groups]
-    lassign [group_gates $gate_groups $group_radius] group_count moved
-    global_placement -incremental -routability_driven -density $place_density
-    puts [format "report: %d clock-gate groups, %d registers pulled within %.1f um, widest %.1f um before and %.1f um after spreading" \
-        $group_count $moved $group_radius $widest [widest_group $gate_groups]]
+    centre_gates $gate_groups
 }
 estimate_parasitics -placement
 puts "report: global placement, setup WNS [format %.1f [sta::worst_slack -max]] ps"
