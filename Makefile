@@ -114,8 +114,7 @@ base_script = $(if $(filter-out $(1),$(call module_of,$(1))),flow/$(call module_
 common_scripts = flow/common/setup.tcl flow/$(1)/setup.tcl $(call base_script,$(1),setup.tcl) constraints/$(1).func.sdc
 stage_scripts = flow/$(1)/$(2) $(call base_script,$(1),$(2))
 floorplan_scripts = $(common_scripts) $(call stage_scripts,$(1),floorplan.tcl) flow/$(call module_of,$(1))/pdn.tcl flow/common/scan_swap.tcl
-place_scripts = $(common_scripts) $(call stage_scripts,$(1),place.tcl) flow/common/spares.tcl flow/common/scan_stitch.tcl \
-    flow/common/group_gates.tcl
+place_scripts = $(common_scripts) $(call stage_scripts,$(1),place.tcl) flow/common/spares.tcl flow/common/scan_stitch.tcl
 cts_scripts = $(common_scripts) $(call stage_scripts,$(1),cts.tcl) flow/common/clock.tcl
 route_scripts = $(common_scripts) $(call stage_scripts,$(1),route.tcl) tools/hooks/route.tcl
 final_scripts = $(common_scripts) $(call stage_scripts,$(1),finish.tcl) flow/common/spares.tcl flow/common/eco_splice.tcl flow/common/gds_merge.py

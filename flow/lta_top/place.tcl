@@ -38,12 +38,6 @@ file copy -force $build/scan_chains.txt $build/scan_chains_placed.txt
 # Place again for timing and room for routes, with the chains: the spine's middle,
 # where both columns' channels meet it, is the most crowded place of the top
 global_placement -timing_driven -routability_driven -density $place_density
-
-# Put each listed clock gate at its registers, where a build lists them
-if {[info exists gate_groups]} {
-    source flow/common/group_gates.tcl
-    centre_gates $gate_groups
-}
 estimate_parasitics -placement
 puts "report: global placement, setup WNS [format %.1f [sta::worst_slack -max]] ps"
 
