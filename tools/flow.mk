@@ -43,8 +43,8 @@ define layout
 	grep -h "^stage:\|^check:\|^scan:\|^report:" $(BUILD)/$(1)/$(3).log || true
 endef
 
-# Prove a layout netlist equal to the RTL, in the level's folder, for the module of its name
-# unless one is given: $(call prove,LEVEL,NETLIST,RTL,MACRO_LIBS[,MODULE])
+# Prove a layout netlist equal to the RTL read with the level's defines, in the level's folder,
+# for the module of its name unless one is given: $(call prove,LEVEL,NETLIST,RTL,MACRO_LIBS[,MODULE,DEFINES])
 # The scan outputs come off both sides and the scan enable is held low, so the proof
 # covers the functional logic; the shift simulation covers the chains. The checker
 # refuses inputs in its own folder or behind a link, so it runs in the real folder
@@ -60,7 +60,7 @@ comma := ,
 yaml_list = [$(subst $(space),$(comma)$(space),$(strip $(foreach item,$(1),'$(item)')))]
 define prove
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	$(SYNTH_TOOL) ref --top $(or $(5),$(1)) $(foreach lib,$(SLOW_LIBS) $(4),--lib $(lib)) --remove-port scan_out \
+	$(SYNTH_TOOL) ref --top $(or $(5),$(1)) $(foreach define,$(6),-D $(define)) $(foreach lib,$(SLOW_LIBS) $(4),--lib $(lib)) --remove-port scan_out \
 	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(3) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	awk -v top=$(or $(5),$(1)) '$(STRIP_SCAN_OUT)' $(2) > $(EQUIV_DIR)/in/layout.v
