@@ -346,7 +346,7 @@ signoff-checks-$(GRADE): views-$(GRADE_PARTITION) views-$(GRADE_TOP)
 # Prove the power-recovered build's final partition netlist equal to its RTL
 .PHONY: prove-lp
 prove-lp: $(BUILD)/$(LP_PARTITION)/views/views.done
-	$(call prove,$(LP_PARTITION),$(BUILD)/$(LP_PARTITION)/views/$(PARTITION).v,$(RTL_$(LP_PARTITION)),$(call macro_libs,$(LP_PARTITION)),$(PARTITION))
+	$(call prove,$(LP_PARTITION),$(BUILD)/$(LP_PARTITION)/views/$(PARTITION).v,$(RTL_$(LP_PARTITION)),$(call macro_libs,$(LP_PARTITION)),$(PARTITION),$(DEFINES_$(LP_PARTITION)))
 
 # Target checks of the power-recovered build, on its own layouts, netlists and views
 .PHONY: signoff-checks-$(LP)
