@@ -17,8 +17,7 @@
   ],
   "inc": [],
   "defines": {
-    "LTA_SRAM_GATE": 1,
-    "LTA_WORD_GATE": 1
+    "LTA_SRAM_GATE": 1
   },
   "clocks": [
     {

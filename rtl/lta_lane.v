@@ -39,26 +39,9 @@ module lta_lane #(
             stage1_valid <= lane_valid;
     end
 
-`ifdef LTA_WORD_GATE
-    // Take a lane word only in a valid cycle. Every later stage reads the word only with its
-    // valid bit, so the word of an invalid cycle is never used.
-    wire word_clk;
-
-    lta_clock_gate u_word_gate (
-        .clk         (clk),
-        .enable      (lane_valid | ~reset_n),
-        .test_enable (scan_en),
-        .gated_clk   (word_clk)
-    );
-
-    always @(posedge word_clk) begin
-        stage1_word <= lane_data;
-    end
-`else
     always @(posedge clk) begin
         stage1_word <= lane_data;
     end
-`endif
 
     // Valid word count
     wire count_clk;

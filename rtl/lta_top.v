@@ -63,9 +63,6 @@ module lta_top (
     lta_lane_stage u_lane_stage (
         .clk             (clk_core),
         .reset_n         (core_reset_n),
-`ifdef LTA_WORD_GATE
-        .scan_en         (scan_en),
-`endif
         .lane_valid      (lane_valid),
         .lane_data       (lane_data),
         .timestamp       (timestamp[23:0]),

@@ -8,14 +8,3 @@ set macro_folders {lta_quad lta_quad_lp}
 # channel, where global routing failed, and moving each gate to its registers lengthened
 # the gates' enables and the reset from the spine by up to 88 ps (runs L2 to L7).
 source flow/lta_top/setup.tcl
-
-# Cap the east middle channel at 30% over its whole length, and the east channel at 20% for
-# 60 um south and north of it, as the 1.25 GHz top does. With the lane word gates the
-# placement put 30 of the 79 registers of lane 9's first queue entry in the east channel
-# beside the partition's event pins and 49 in the spine, and that entry's clock reached
-# 678.9 ps against the 595 ps insertion limit (run L10).
-set mouth_reach 88.02
-set east_reach_south 60
-set east_reach_north 60
-set east_density 20
-
