@@ -44,6 +44,7 @@ DEFINES_$(LP_TOP) := $(call design_defines,$(LP_TOP))
 # Target checks that sign-off does not make, and the late changes
 -include tools/checks.mk
 -include eco/eco.mk
+-include formal/lp.mk
 
 # Macros and resets of each level
 MACROS_lta_quad := fakeram_256x64
@@ -196,10 +197,11 @@ ci-flow: $(BUILD)/$(PARTITION)/3_place.odb
 	$(call layout,$(PARTITION),flow/common/check_place.tcl,check_place)
 	$(call prove,$(PARTITION),$(BUILD)/$(PARTITION)/3_place.v,$(RTL_$(PARTITION)),$(call macro_libs,$(PARTITION)))
 
-# Continuous integration: the benches with coverage and mutants, the 1.25 GHz grade's bench
-# on its RTL, the timestamp run, which idles 2^24 cycles and so stays out of sign-off's
-# bench list that every mutant repeats, the proofs behind the lock-acquired top's exception
-# and the grade's output entries, the partition through placement with its proof, early
+# Continuous integration: the benches with coverage and mutants, the 1.25 GHz grade's and
+# the power-recovered build's bench on their RTL, the timestamp run, which idles 2^24
+# cycles and so stays out of sign-off's bench list that every mutant repeats, the proofs
+# behind the lock-acquired top's exception, the grade's output entries and the
+# power-recovered lane and FIFO, the partition through placement with its proof, early
 # sign-off of both levels, and the floorplan and scan targets
 CI_OUT := $(BUILD)/ci
 .PHONY: ci
@@ -207,8 +209,9 @@ ci:
 	signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(PARTITION)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(TOP)
 	signoff run signoff/$(GRADE_TOP).toml --only design,bench -j $(THREADS) --out $(CI_OUT)/$(GRADE_TOP)
+	signoff run signoff/$(LP_TOP).toml --only design,bench -j $(THREADS) --out $(CI_OUT)/$(LP_TOP)
 	$(MAKE) --no-print-directory sim-timestamp
-	$(MAKE) --no-print-directory prove-multicycle prove-ready-skid
+	$(MAKE) --no-print-directory prove-multicycle prove-ready-skid prove-lp-rtl
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def -j $(THREADS) --out $(CI_OUT)/$(PARTITION).early
 	$(MAKE) --no-print-directory synth-$(TOP) QUAD_BLACKBOX=1
@@ -352,7 +355,7 @@ prove-lp: $(BUILD)/$(LP_PARTITION)/views/views.done
 .PHONY: signoff-checks-$(LP)
 signoff-checks-$(LP): views-$(LP_PARTITION) views-$(LP_TOP)
 	$(call variant_checks,$(LP),888.9)
-	$(MAKE) --no-print-directory prove-lp
+	$(MAKE) --no-print-directory prove-lp prove-lp-rtl
 	@echo "signoff-checks-$(LP): every target check of the power-recovered build passed, but those listed open in signoff/pending"
 
 # Sign-off of every level, and of each late change where its rules are present, then of
