@@ -1181,6 +1181,144 @@ the 595 ps insertion limit (run P4). The grade therefore also caps the east chan
 entries in the spine: the top's clock sinks then arrive at 538.3 to 577.8 ps at SS (run
 P8).
 
+
+Power recovery
+--------------
+
+A power-recovered build of the 1.125 GHz grade keeps its function, bench,
+SRAMs, outline, die, pins, floorplan, spare plan, clocks, modes and port
+budgets, and takes a tenth less power on the bench's workload. It builds as
+``lta_quad_lp`` and ``lta_top_lp``, each with its own design file,
+constraints, sign-off configuration and build folder, and its flow settings in
+``flow/lta_quad_lp`` and ``flow/lta_top_lp`` are read on top of the base's.
+``make lp`` builds both levels, and ``make signoff`` signs them off after the
+1.25 GHz grade's levels. The constraints are the 1.125 GHz grade's, file for
+file. The released configurations build as released, because the build's RTL
+change is an option that only its design files set (``LTA_SRAM_GATE``).
+
+Power is sign-off's figure: the final netlist with extracted parasitics, at
+the typical corner and 888.9 ps, on the activity of the bench's workload run.
+Sign-off adds a fixed allowance of 3 mW for each ``fakeram_256x64`` and 5 mW
+for each ``fakeram_256x128`` to the SRAM's own Liberty power, and a top counts
+each partition at the partition's own sign-off figure.
+``scripts/power_breakdown.py`` takes a sign-off folder apart by unit and by kind
+(clock tree, registers, combinational cells, hold buffers, SRAMs) and checks that
+the parts add up to sign-off's figures within 0.05 mW. Every power figure
+rests on the SRAM model's Liberty and the allowance, and is an estimate.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+On the layouts of the 1.125 GHz grade (run L0), the SRAMs take most of both
+levels. In the partition half of their share is the model's own power, not the
+allowance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Partition
+     - Top, partitions apart
+   * - SRAMs' fixed allowance
+     - 12.00 mW
+     - 10.00 mW
+   * - SRAMs' Liberty power
+     - 12.63 mW
+     - 6.35 mW
+   * - Registers, combinational cells and hold buffers
+     - 3.81 mW
+     - 11.64 mW
+   * - Clock tree (buffers and clock gates)
+     - 1.33 mW
+     - 3.95 mW
+   * - Four partitions at 29.766 mW
+     -
+     - 119.06 mW
+   * - Total (sign-off's figure; the rows are rounded)
+     - 29.77 mW
+     - 150.99 mW
+
+The SRAM model charges 1.345 pJ at each rising and each falling edge of its
+clock pin whether or not the SRAM is enabled, which is 3.03 mW for each SRAM at
+1.125 GHz. In the
+workload a history SRAM is enabled in 1.0% of the cycles (a record at each tap
+step's end, and the register port's reads), and a capture bank in 19.1%. The
+logic and clock that remain are spread thinly: in the partition the lane
+pipeline's registers take 1.17 mW, the aligner 0.84 mW, the marker search 0.57
+mW and the PRBS checker 0.38 mW. At the top the lane staging takes 7.64 mW, most
+of it in 2,048 ungated registers that load a lane word in every cycle, and the
+merge queues 1.63 mW.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+With ``LTA_SRAM_GATE`` defined, which ``designs/lta_quad_lp.json`` and
+``designs/lta_top_lp.json`` do, each SRAM's clock passes through a clock gate
+that its own chip enable opens. The history SRAM's gate is enabled by
+``sram_enable``, a register, so the gate passes exactly the edges that sample
+an access. Each capture bank's gate is enabled by the bank's write or read
+condition, the same signal as the bank's chip enable. The gates' test enable
+is ``scan_en``, as for every other gate. A reset does not open them, because an
+SRAM has no reset and its enables are held low in reset. In scan shift the
+SRAMs are clocked as in the 1.125 GHz grade and take whatever their shifting
+inputs give them, so their contents are lost in scan, as before. Between accesses a gated SRAM keeps
+its read data, where an ungated one returns an undefined word at each edge
+without an access. The design reads an SRAM only in the cycle after a read (the
+history's holding register, the FIFO's buffer slots), so the ports see the
+same values in every cycle. A gate adds its delay to its SRAM's clock
+arrival, so the clock flow hangs only the ungated SRAM clock pins of the other
+builds on the nearest tree buffer, and a gated SRAM is clocked from its gate.
+
+The lane with the gated history is proved equal to the 1.125 GHz grade's lane
+at every port in every cycle by ``make prove-lp-lane``, and the capture FIFO
+is compared for 16 cycles by ``make prove-lp-fifo`` (see *Verification*).
+
+Merge-queue entries
+~~~~~~~~~~~~~~~~~~~
+
+Each merge-queue entry's 83 registers share one clock gate. Timing-driven
+placement spreads an entry's registers between the partition's event pins,
+which feed them, and the merge in the spine, which reads them. In the 1.125 GHz
+top a median entry reaches 82 um from its registers' median and the widest
+147 um, and each gate stands near its enable logic in the spine, 67 um from its
+registers' median in a median entry and up to 92 um. The top's insertion delay
+therefore depends on where placement puts each entry.
+
+Grouping each entry with its gate did not work in this design. Pulling the
+registers within 10, 25 or 50 um of their median stacked the entries of
+neighbouring lanes in the spine and in the east column's middle channel, and
+global routing failed there with up to 753% of the capacity asked (runs L2 to
+L4). Spreading the cells again from the pulled places drew the entries out to
+143 um again (runs L5 and L6). Moving each gate to its registers' median
+lengthened the gates' enables, the core reset among them, and cost 88.3 ps of
+setup (run L7). The power-recovered top therefore places the entries as the
+1.125 GHz top does, under the same density caps, each set during global
+placement and taken out before the layout is saved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Cap
+     - Report behind it
+   * - Spine's east side beside the east middle channel, 22 um wide
+     - 50%
+     - Router violations there (run Q4)
+   * - East middle channel's mouth, 22 um from the spine
+     - 30%
+     - Router violations in the mouth (run Q4)
+   * - East channel, 13 um south to 12 um north of the middle channel
+     - 40%
+     - Router violations at the stream's pins (run Q4)
+
+Without the caps detailed routing kept 2,283 violations (run L8). With them,
+the power-recovered top's latest clock sink arrives at 584.1 ps at SS, a
+merge-queue register. Nothing but these caps and the clock check holds an
+entry together, which stays open. A second measure, clock gates on the lane
+words, was built and taken out again (runs L10 and L11): it needed the
+1.25 GHz top's caps on the east channel as well, and its lane could not be
+proved equal to the 1.125 GHz grade's in the time of the release.
+
 Verification
 ------------
 
@@ -1223,6 +1361,39 @@ apart at the ports and registers, and stay as known limits of the bench.
    * - Miss count stepping 0, 3, 2 instead of 0, 1, 2
      - With three misses to drop both reach the drop together. It differs
        only under the late lock rule, where two misses on lane 11 catch it.
+
+The power-recovered build's SRAM clock gates are proved against the 1.125 GHz
+grade's RTL, which is the reference of both proofs (SBY with Yices, ``make
+prove-lp-rtl``, in CI and in ``make signoff-checks-lp``). The SRAM model is the
+bench's, so the ungated SRAM's output is undefined and free after each edge
+without an access, and a load of read data in any other cycle than the one
+after a read fails the proofs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Method and bound
+     - Covers and bad case
+   * - ``prove-lp-lane``, the lane at every port
+     - Every register of the gated lane but the SRAM's read path is tied to its
+       namesake in the 1.125 GHz lane, and each tie must merge with its base
+       register, which shows the lanes alike from equal state. The ports and a
+       freely chosen SRAM entry are then proved equal at every edge from reset
+       by k-induction over 6 cycles. Both lanes start from the same registers;
+       the held record is compared once it comes from an entry written since
+       reset.
+     - Lock at cycle 23, a record written at 26 and read back at 29, lock lost
+       at 72 and found again at 89, within a 120-cycle cover bound, one valid
+       word a cycle. A gate enabled by the write alone fails.
+   * - ``prove-lp-fifo``, the capture FIFO at every port
+     - Bounded, 16 cycles from reset, every input free. It does not reach a
+       bank's wrap or a full FIFO.
+     - Each bank written and read, and records leaving from both. Bank 0's gate
+       enabled by the write alone fails at cycle 5.
+
+Since the lane's ports are equal at every cycle, acquisition after a lost lock
+takes exactly as long as in the 1.125 GHz grade.
 
 The reference model judges the pair checker by the Interface page's rules
 for a request and an acknowledge in one cycle, for a change after the

@@ -363,3 +363,43 @@ folder, one page per decision.
      - 0
      - 2,422 partition; 6,410 top's own
      - :doc:`r10_release`
+   * - L0
+     - both, release 1.1's layouts (R10)
+     - power by unit and kind
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`l0_l11_power_recovery`
+   * - L1
+     - both, power-recovered, SRAM clock gates
+     - GDS, views; partition sign-off, top's power, slack and clocks
+     - +60.3 partition, +40.5 top *flow*
+     - 0
+     - +14.5 partition *sign-off*, +8.7 top at FF *flow*
+     - 0
+     - 0
+     - 2,385 partition
+     - :doc:`l0_l11_power_recovery`
+   * - L2 to L9
+     - top, merge-queue entries grouped with their gates
+     - global route (L2 to L6), GDS (L7), detailed routing (L8), placement (L9)
+     - L7 -88.3 *flow*
+     - n/a
+     - n/a
+     - L2 to L4 failed global routing
+     - L8 2,653, stopped
+     - n/a
+     - :doc:`l0_l11_power_recovery`
+   * - L10, L11
+     - both, lane word gates added (taken out again)
+     - GDS, views, every target check (L11); sign-off of the partition
+     - +48.4 partition, +11.2 top *sign-off*
+     - 0
+     - +16.0 partition, +6.7 top *sign-off*
+     - 0
+     - 0
+     - 2,385 partition
+     - :doc:`l0_l11_power_recovery`
