@@ -357,7 +357,7 @@ def main():
     parser.add_argument("netlist", type=Path, help="its final netlist, e.g. build/lta_quad/views/lta_quad.v")
     parser.add_argument("--run", default="", help="run name and commit for the table's head")
     parser.add_argument("--block", action="append", default=[], metavar="MACRO=FOLDER",
-                        help="sign-off folder of a hardened block (default: beside the level's)")
+                        help="sign-off folder of a hardened block (default: beside the level's, named as the folder of its views)")
     parser.add_argument("--out", type=Path, help="write the table here as well as to stdout")
     args = parser.parse_args()
 
@@ -397,6 +397,15 @@ def main():
     design = DESIGNS.get(module, {"lanes": 0, "rules": [(r"^([^.]+)\.", None)], "units": [],
                                   "owners": {}, "srams": []})
 
+    # Find a hardened block's build folder from its views' path (build/FOLDER/views/...)
+    def block_folder(config, macro):
+        for entry in config.get("macro", []):
+            if entry.get("name") == macro and "lef" in entry:
+                parts = Path(entry["lef"]).parts
+                if len(parts) > 2 and parts[0] == "build" and parts[2] == "views":
+                    return parts[1]
+        return macro
+
     # Allowances per macro instance
     macros = {entry.get("name") for entry in config.get("macro", [])}
     macro_mw = config.get("power", {}).get("macro_mw", {})
@@ -410,7 +419,7 @@ def main():
             allowance[macro] = float(macro_mw[macro])
             allowance_source[macro] = f"{args.config} [power] macro_mw.{macro}"
             continue
-        folder = Path(blocks.get(macro, args.signoff.parent / macro))
+        folder = Path(blocks.get(macro, args.signoff.parent / block_folder(config, macro)))
         if (folder / "report.json").is_file():
             allowance[macro] = read_report(folder / "report.json")[1]["power_mw"]
             allowance_source[macro] = f"power_mw of {folder}/report.json"
