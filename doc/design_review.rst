@@ -16,7 +16,11 @@ stepping), worked the same way, and rows H1 and H2 from the review of release
 1.25 GHz grade's budgets on its figures, and rows W1 to W14 from the review of the
 1.25 GHz grade, worked on the requirements, the plan's section on the grade and the
 specification's new section alone. Runs P1 to P9 are the grade's closure runs
-(``runs/p1_p9_speed_grade.rst``).
+(``runs/p1_p9_speed_grade.rst``). Rows R20 and R21 come from reading release 1.2's records
+for the power-recovered build, and rows X1 to X14 from the review of that build, worked on
+the requirements, the plan's section on power recovery and the specification's section
+*Power recovery* alone. Runs L0 to L11 are that build's runs
+(``runs/l0_l11_power_recovery.rst``) and R11 its release run.
 
 .. list-table::
    :header-rows: 1
@@ -574,3 +578,145 @@ specification's new section alone. Runs P1 to P9 are the grade's closure runs
        carries no late-change revision. The synchronizer's MTBF was not
        computed at either grade.
      - None needed (document); the MTBF stays open
+   * - R20
+     - The 1.25 GHz top keeps its merge-queue clock within the insertion limit
+       only under two density caps, and nothing keeps an entry's registers
+       with their clock gate. In run P4 one entry's gated registers lay half in
+       the spine and half in the east strip, 100 um apart, and insertion read
+       693.8 ps against 595 ps.
+     - major
+     - Grouping each entry with its gate was tried in the power-recovered top:
+       pulling the registers within 10, 25 or 50 um of their median failed
+       global routing (L2 to L4), spreading again drew the entries back out
+       (L5, L6), and moving each gate to its registers cost 88.3 ps of setup on
+       the gates' enables and the reset (L7). The entries' data come from the
+       partitions' event pins and go to the spine, so placement strings them
+       out. The build keeps the caps that a report asks for, the 1.125 GHz
+       top's, without which routing kept 2,283 violations (L8). The lane word
+       gates of run L10 moved lane 9's first entry half into the east channel
+       and its clock to 678.9 ps, which the 1.25 GHz top's caps mended (L11).
+       Open: nothing but the caps and the clock check holds an entry
+       together.
+     - The power-recovered top's clock check (L1, R11); runs L2 to L11
+   * - R21
+     - Sign-off counts each SRAM at a fixed 3 mW or 5 mW, so the grade's power
+       cost (+6.0% and +6.5% for an 11% faster clock) leaves out the SRAMs'
+       share, and a recovery could only come from logic and clock.
+     - major
+     - Power is stated with the allowance apart. The breakdown shows that
+       sign-off adds the allowance to the SRAM model's own Liberty power, which
+       charges 1.345 pJ at every clock edge (12.6 of the partition's 29.8 mW),
+       so the SRAMs' share does move, and the build gates the SRAM clocks.
+     - ``scripts/power_breakdown.py`` on release 1.1's layouts (L0) and on the
+       build's (L1, R11)
+   * - X1
+     - The plan takes the tenth from logic and clock with the SRAMs' share
+       fixed, but L0 leaves 5.14 mW of logic and clock in the partition, so a
+       tenth of the total would be 58% of it, more than the four largest units
+       draw together.
+     - serious
+     - The specification's budget starts from L0, and the SRAM clock gates are
+       the build's measure. Lane word gates, a measure in the logic, cut the
+       partition's logic and clock by 14% (L10) but were taken out, since the
+       lane's proof did not cover them in time; the plan's other candidates
+       (fields, search state while locked, tree and repair changes) were not
+       built.
+     - L0, L1 and L10 tables by unit and kind; sign-off's power check (R11)
+   * - X2
+     - Nearly all of the saving is energy that the SRAM model charges on edges
+       where the SRAM does nothing. A compiled SRAM whose clock power follows
+       its chip enable would give little of it, and the figures are estimates.
+     - serious
+     - Every power figure of the build is marked as resting on the model. The
+       specification and the README give the figure with the SRAMs' Liberty
+       power held at release 1.1's beside sign-off's, which is what the logic
+       measures alone give. The goal is sign-off's figure, as the requirements
+       define it.
+     - Both figures from ``scripts/power_breakdown.py`` (R11); open as a
+       weakness of the estimate
+   * - X3
+     - The saving depends on the workload's enable rates (history SRAMs 1.0%,
+       capture banks 19.1%) and on its idle cycles (lanes valid in 31% of the
+       run). At one event a cycle both banks would be busy nearly every cycle.
+     - major
+     - The figures are stated as the workload's, with its enable and valid
+       rates. No saturating workload was run; the locked bench has none.
+     - Rates read from sign-off's activity (L0); a saturating run is open
+   * - X4
+     - Gating the marker search while locked, a plan candidate, can stop lock
+       loss or slow acquisition after it if a register that the miss check or
+       the next search reads is held.
+     - serious
+     - Not built: nothing in the lane is gated by the lock state in this
+       build.
+     - ``make prove-lp-lane`` compares the lanes at every port through lock,
+       loss and the search after it
+   * - X5
+     - The specification named proofs without their bound, reference, SRAM
+       model or engine, and left out acquisition after a loss, the lock path's
+       margin and the slack against release 1.1.
+     - serious
+     - The specification's *Verification* gives each proof's reference (the
+       1.125 GHz grade's RTL), bound, SRAM model and engine, and the README
+       states the lock path's margin and the slack beside release 1.1's.
+     - ``make prove-lp-rtl``; ``check-margins``; sign-off (R11)
+   * - X6
+     - Registers behind a gate that is closed in reset keep their power-up
+       value after reset.
+     - major
+     - The build adds no gate in front of registers. The SRAM gates close in
+       reset, since an SRAM has no reset, and the specification says so.
+     - The reset check on the build's RTL and netlists (``signoff-checks-lp``)
+   * - X7
+     - Equal ports rest on the design reading an SRAM only in the cycle after
+       a read; with a held output the gated build could hide a late load that
+       the ungated one shows as unknown.
+     - major
+     - The proofs leave the ungated SRAM's output free on edges without an
+       access, so a load at any other cycle fails them.
+     - ``make prove-lp-lane`` and ``prove-lp-fifo``
+   * - X8
+     - A capture bank's gate checks its combinational enable against the
+       gate's earlier clock, which could fail where the chip enable passed.
+     - major
+     - Measured on the routed top at SS: the bank gates' enables keep 287.7
+       and 261.6 ps, against 174.7 and 238.7 ps at the banks' chip enables in
+       release 1.1's top.
+     - The top's timing at SS (L1)
+   * - X9
+     - Where each SRAM gate takes its clock, and what that does to the SRAMs'
+       timing and skew, was not stated.
+     - major
+     - An SRAM gate is a sink of the tree, and the SRAM is clocked from it; the
+       clock check counts every SRAM clock pin in skew and insertion.
+     - ``check-clock`` (L1, R11); sign-off's clocks and slack
+   * - X10
+     - Removing hold buffers or downsizing would give away hold margin.
+     - minor
+     - Not done: the build changes no repair setting.
+     - Hold slack beside release 1.1's (R11)
+   * - X11
+     - Moving the merge-queue gates lengthens their enables, and the caps were
+       not listed.
+     - major
+     - Run L7 showed the cost (-88.3 ps), and the build does not move them. The
+       caps are listed in the specification with the run behind each.
+     - Runs L7 and L8
+   * - X12
+     - IR drop at the lower power rests on the workload's low SRAM activity.
+     - minor
+     - The grid is release 1.1's, unchanged, and the drop is stated as the
+       workload's.
+     - Sign-off's IR check (R11)
+   * - X13
+     - In scan shift the SRAM gates open and the SRAMs take random accesses.
+     - minor
+     - As in the 1.125 GHz grade, whose SRAM clocks run in shift too; the
+       specification states that SRAM contents are lost in scan.
+     - Scan flush of every chain on the build's netlists
+   * - X14
+     - The section's figures had rounding slips and an unclear reference to
+       the grade signed off before the build.
+     - minor
+     - Corrected; the breakdown's add-up check has a 0.05 mW tolerance.
+     - ``scripts/power_breakdown.py`` (L0)

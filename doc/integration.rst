@@ -402,6 +402,62 @@ workload at each grade's own clock (SRAMs included, an estimate):
      - 0.44% and 1.59%
      - 0.46% and 1.68%
 
+The power-recovered build
+-------------------------
+
+The power-recovered build is the 1.125 GHz grade with a clock gate in front of
+each SRAM's clock (``lta_top_lp``, with ``lta_quad_lp`` inside). Its function
+at the ports, outline, pins, pin layers, supply pins, bump plan, scan ports,
+port budgets and reset behaviour are the 1.125 GHz grade's, cycle for cycle.
+``make lp`` builds its hand-off views into ``build/lta_quad_lp/views/`` and
+``build/lta_top_lp/views/``, with the same files and names as above.
+
+The one change at the boundary is the clock latency. The top's registers see
+the clock about 33 ps later at SS than in release 1.1, so the chip's registers
+on the other side of the ``lane_`` and ``evt_`` ports must be clocked that much
+later too, or the difference comes off the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``, mean arrival at the top's registers, early / late
+     - 524.8 / 603.1
+     - 370.1 / 425.1
+     - 282.2 / 322.8
+   * - ``clk_reg``, mean arrival at the top's registers, early / late
+     - 162.5 / 188.4
+     - 115.2 / 133.1
+     - 87.7 / 101.1
+
+These arrivals are read from the build's hand-off SDC of each corner (run R11).
+
+The SRAMs lose their contents in scan shift, as before. Power from sign-off on
+the bench's workload, with the SRAMs' fixed allowance included, is an estimate
+that rests on the SRAM model's clock-pin energy, which the gates hold back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - 1.125 GHz grade (run R7)
+     - Power-recovered (run R11)
+   * - ``lta_quad``, each
+     - 29.77 mW
+     - 17.67 mW
+   * - ``lta_top`` with its four partitions
+     - 150.99 mW
+     - 97.61 mW
+   * - Of which the SRAMs' fixed allowance
+     - 58.00 mW
+     - 58.00 mW
+   * - Static IR drop, ``lta_quad`` and ``lta_top``
+     - 0.44% and 1.59%
+     - 0.23% and 0.96%
+
 Known weaknesses
 ----------------
 

@@ -1196,6 +1196,10 @@ constraints, sign-off configuration and build folder, and its flow settings in
 file. The released configurations build as released, because the build's RTL
 change is an option that only its design files set (``LTA_SRAM_GATE``).
 
+.. image:: images/lta_top_lp.png
+   :width: 260
+   :alt: Routed top level of the power-recovered build
+
 Power is sign-off's figure: the final netlist with extracted parasitics, at
 the typical corner and 888.9 ps, on the activity of the bench's workload run.
 Sign-off adds a fixed allowance of 3 mW for each ``fakeram_256x64`` and 5 mW

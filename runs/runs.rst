@@ -403,3 +403,15 @@ folder, one page per decision.
      - 0
      - 2,385 partition
      - :doc:`l0_l11_power_recovery`
+   * - R11
+     - all twelve configurations, release 1.3
+     - sign-off of all twelve and the power-recovered build's release bars, from a clean
+       checkout
+     - +60.3 partition, +39.1 top of the build *sign-off*; releases 1.1 and 1.2 as R7
+       and R10
+     - 0
+     - +14.5 partition, +5.4 top of the build *sign-off*
+     - 0
+     - 0
+     - 2,385 partition; 6,026 top's own
+     - :doc:`r11_release`

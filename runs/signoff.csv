@@ -77,6 +77,21 @@ lta_quad_g1250,setup_slack_ns,0.032285
 lta_quad_g1250,synth_cells,12659
 lta_quad_g1250,timed_endpoints,14352
 lta_quad_g1250,wire_length_um,98258.1
+lta_quad_lp,bench_cycles,4096
+lta_quad_lp,bench_drain_records_per_cycle,1
+lta_quad_lp,bench_lane_words_per_cycle,16
+lta_quad_lp,cell_area_um2,2385.38
+lta_quad_lp,core_area_um2,11127.5
+lta_quad_lp,die_area_um2,11597.5
+lta_quad_lp,excepted_endpoints,0
+lta_quad_lp,exceptions,2
+lta_quad_lp,hold_slack_ns,0.014523
+lta_quad_lp,period_ns,0.8889
+lta_quad_lp,power_mw,17.6662
+lta_quad_lp,setup_slack_ns,0.060253
+lta_quad_lp,synth_cells,12627
+lta_quad_lp,timed_endpoints,14344
+lta_quad_lp,wire_length_um,94839.3
 lta_top,bench_cycles,4096
 lta_top,bench_drain_records_per_cycle,1
 lta_top,bench_lane_words_per_cycle,16
@@ -158,3 +173,19 @@ lta_top_g1250,setup_slack_ns,0.06507
 lta_top_g1250,synth_cells,17122
 lta_top_g1250,timed_endpoints,40450
 lta_top_g1250,wire_length_um,496944
+lta_top_lp,bench_cycles,4096
+lta_top_lp,bench_drain_records_per_cycle,1
+lta_top_lp,bench_lane_words_per_cycle,16
+lta_top_lp,cell_area_um2,6026.18
+lta_top_lp,core_area_um2,75193.5
+lta_top_lp,die_area_um2,76386.4
+lta_top_lp,excepted_endpoints,356
+lta_top_lp,exceptions,18
+lta_top_lp,hold_slack_ns,0.005352
+lta_top_lp,max_delays_ns,10.8889
+lta_top_lp,period_ns,0.8889
+lta_top_lp,power_mw,97.6164
+lta_top_lp,setup_slack_ns,0.039074
+lta_top_lp,synth_cells,16861
+lta_top_lp,timed_endpoints,40044
+lta_top_lp,wire_length_um,459670
