@@ -39,8 +39,8 @@ both configurations of the build, in the same checkout.
 
 ``make signoff-checks``, ``make signoff-checks-g1250`` and ``make signoff-checks-lp``
 passed, with ``prove-multicycle``, ``prove-grade``, ``prove-ready-skid``, ``prove-lp`` and
-``prove-lp-rtl``. ``.ci/run`` with an empty HOME passed on a fresh clone of ``9446417`` in
-1,546 seconds.
+``prove-lp-rtl``. ``.ci/run`` with an empty HOME passed on fresh clones of ``9446417`` in 1,546 seconds and of
+``0e8cc94``, the records commit, in 1,455 seconds.
 
 The released builds
 -------------------
