@@ -2,7 +2,8 @@ Interface
 =========
 
 This page gives what you see at the ports and registers of ``lta_top`` and
-``lta_quad``. It is complete enough to verify the design from, and the
+``lta_quad``, and at the end those of the four-lane derivative
+``lta_top_kr4``. It is complete enough to verify the design from, and the
 testbench and its reference model are written from it.
 
 Clocks and resets
@@ -694,3 +695,70 @@ are registered on both sides.
      - in, in, out
      - 1, 4, 4
      - Scan
+
+Four-lane derivative
+--------------------
+
+``lta_top_kr4`` is the analyzer for a four-lane link (200GBASE-KR4). It holds
+two ``lta_quad`` partitions, ``u_quad0`` and ``u_quad1``, and watches eight
+lane streams. Everything on this page holds for it with the eight lanes in
+place of sixteen, except what the tables below give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``lane_valid``
+     - in
+     - 8
+     - Bit ``L`` qualifies lane ``L``'s word, for top lanes 0 to 7
+       (``L = 2n + d``, link lanes ``n`` = 0 to 3)
+   * - ``lane_data``
+     - in
+     - 512
+     - Lane ``L``'s word is ``lane_data[64*L+63 : 64*L]``
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - Chains 0 to 7 belong to the partitions (chain ``4q+c`` is chain ``c``
+       of ``u_quad<q>``), chains 8 to 10 are the top's ``clk_core`` chains
+       and chain 11 is the top's ``clk_reg`` chain.
+
+The clock, reset, event-stream and register ports are those of ``lta_top``.
+Partition ``q`` takes top lanes ``4q`` to ``4q+3``, so ``u_quad0`` holds link
+lanes 0 and 1 and ``u_quad1`` link lanes 2 and 3. Events carry top lane
+numbers 0 to 7 in bits 35:32, and the latency from lane word to event, the
+queues, the overflow rule and the capture FIFO are those of ``lta_top``. The
+merge serves the eight lanes in round-robin order, so the stream drains one
+record per cycle at a sustained eight lane words per cycle.
+
+Register differences:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address or field
+     - ``lta_top``
+     - ``lta_top_kr4``
+   * - ``reg_addr[15:12]`` = 1, 2
+     - Partitions 0 and 1
+     - Partitions 0 and 1
+   * - ``reg_addr[15:12]`` = 3, 4
+     - Partitions 2 and 3
+     - No partition. A request is acknowledged as any other, a read returns
+       0 and a write does nothing.
+   * - ``OVERFLOW``
+     - Bits 15:0, one per lane
+     - Bits 7:0, one per lane. Bits 15:8 read 0.
+   * - ``EVENT_ENABLE``
+     - Bits 15:0, reset 0xFFFF
+     - Bits 7:0, reset 0x00FF. Bits 15:8 read 0 and are not written.
+   * - ``FIFO_LEVEL`` bits 18:16 (``PARTITIONS``)
+     - Reserved, reads 0
+     - Reads 2, the number of partitions, so that software can tell the
+       two blocks apart
+
+Every other register, field and reset value is that of ``lta_top``.

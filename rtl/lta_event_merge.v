@@ -1,18 +1,20 @@
 // Event merge
-module lta_event_merge (
-    input  wire         clk,
-    input  wire         reset_n,
-    input  wire         scan_en,
-    input  wire [15:0]  quad_event_valid,
-    input  wire [511:0] quad_event_data,
-    input  wire [15:0]  event_enable,
-    input  wire [15:0]  overflow_clear,
-    input  wire         space,
-    output wire         take,
-    output wire         record_valid,
-    output wire [82:0]  record,
-    output wire [15:0]  overflow,
-    output wire [31:0]  drop_count
+module lta_event_merge #(
+    parameter LANES = 16
+) (
+    input  wire                clk,
+    input  wire                reset_n,
+    input  wire                scan_en,
+    input  wire [LANES-1:0]    quad_event_valid,
+    input  wire [32*LANES-1:0] quad_event_data,
+    input  wire [LANES-1:0]    event_enable,
+    input  wire [LANES-1:0]    overflow_clear,
+    input  wire                space,
+    output wire                take,
+    output wire                record_valid,
+    output wire [82:0]         record,
+    output wire [LANES-1:0]    overflow,
+    output wire [31:0]         drop_count
 );
 
     // An event reaches the input register nine cycles after its lane word was at the top's ports:
@@ -23,23 +25,23 @@ module lta_event_merge (
     integer entry;
 
     // Register the partition event ports. Bits 31:30 of each event are zero and are not kept.
-    reg [15:0]  event_valid_q;
-    reg [479:0] event_fields_q;
+    reg [LANES-1:0]    event_valid_q;
+    reg [30*LANES-1:0] event_fields_q;
 
     always @(posedge clk) begin
         if (!reset_n)
-            event_valid_q <= 16'd0;
+            event_valid_q <= {LANES{1'b0}};
         else
             event_valid_q <= quad_event_valid;
     end
 
     always @(posedge clk) begin
-        for (lane = 0; lane < 16; lane = lane + 1)
+        for (lane = 0; lane < LANES; lane = lane + 1)
             event_fields_q[30*lane +: 30] <= quad_event_data[32*lane +: 30];
     end
 
     // Count the lane word times of the events in the input register.
-    // The counter runs a cycle ahead of its registered copy, which alone drives the 64 queue entries.
+    // The counter runs a cycle ahead of its registered copy, which alone drives the queue entries.
     wire [47:0] event_time_ahead;
     reg  [47:0] event_time;
 
@@ -56,16 +58,16 @@ module lta_event_merge (
     end
 
     // Queue the enabled events of each lane
-    wire [15:0]   push = event_valid_q & event_enable;
-    wire [15:0]   grant;
-    wire [15:0]   nonempty;
-    wire [15:0]   dropped;
-    wire [63:0]   head;
-    wire [5055:0] entries;
+    wire [LANES-1:0]     push = event_valid_q & event_enable;
+    wire [LANES-1:0]     grant;
+    wire [LANES-1:0]     nonempty;
+    wire [LANES-1:0]     dropped;
+    wire [4*LANES-1:0]   head;
+    wire [316*LANES-1:0] entries;
 
     genvar queue;
     generate
-        for (queue = 0; queue < 16; queue = queue + 1) begin : g_queue
+        for (queue = 0; queue < LANES; queue = queue + 1) begin : g_queue
             lta_event_queue u_queue (
                 .clk         (clk),
                 .reset_n     (reset_n),
@@ -83,30 +85,43 @@ module lta_event_merge (
     endgenerate
 
     // Pick the next lane after the last one served
-    reg  [15:1] priority_mask;
-    wire [15:0] masked = nonempty & {priority_mask, 1'b0};
-    wire        use_masked = (masked != 16'd0);
-    wire [15:0] masked_negated = ~masked + 16'd1;
-    wire [15:0] any_negated = ~nonempty + 16'd1;
-    wire [15:0] pick = use_masked ? (masked & masked_negated) : (nonempty & any_negated);
+    reg  [LANES-1:1] priority_mask;
+    wire [LANES-1:0] masked = nonempty & {priority_mask, 1'b0};
+    wire             use_masked = (masked != {LANES{1'b0}});
+    wire [LANES-1:0] masked_negated = ~masked + {{(LANES-1){1'b0}}, 1'b1};
+    wire [LANES-1:0] any_negated = ~nonempty + {{(LANES-1){1'b0}}, 1'b1};
+    wire [LANES-1:0] pick = use_masked ? (masked & masked_negated) : (nonempty & any_negated);
 
     // Lanes at and above the pick, from the same negation, so the mask does not wait for the grant
-    wire [14:0] from_pick = use_masked ? (masked[14:0] | masked_negated[14:0]) : (nonempty[14:0] | any_negated[14:0]);
+    wire [LANES-2:0] from_pick = use_masked ? (masked[LANES-2:0] | masked_negated[LANES-2:0]) : (nonempty[LANES-2:0] | any_negated[LANES-2:0]);
 
-    assign take = space & (nonempty != 16'd0);
-    assign grant = pick & {16{space}};
+    assign take = space & (nonempty != {LANES{1'b0}});
+    assign grant = pick & {LANES{space}};
 
     always @(posedge clk) begin
         if (!reset_n)
-            priority_mask <= 15'd0;
+            priority_mask <= {(LANES-1){1'b0}};
         else if (take)
             priority_mask <= from_pick;
     end
 
+    // Encode the granted lane
+    reg [3:0] lane_number;
+
+    integer lane_bit;
+
+    always @* begin
+        lane_number = 4'd0;
+        for (lane_bit = 0; lane_bit < 4; lane_bit = lane_bit + 1)
+            for (lane = 0; lane < LANES; lane = lane + 1)
+                if (lane[lane_bit])
+                    lane_number[lane_bit] = lane_number[lane_bit] | grant[lane];
+    end
+
     // Register the granted entry and lane
-    reg        take_q;
-    reg [63:0] select_q;
-    reg [3:0]  lane_q;
+    reg               take_q;
+    reg [4*LANES-1:0] select_q;
+    reg [3:0]         lane_q;
 
     always @(posedge clk) begin
         if (!reset_n)
@@ -116,12 +131,9 @@ module lta_event_merge (
     end
 
     always @(posedge clk) begin
-        for (lane = 0; lane < 16; lane = lane + 1)
+        for (lane = 0; lane < LANES; lane = lane + 1)
             select_q[4*lane +: 4] <= head[4*lane +: 4] & {4{grant[lane]}};
-        lane_q[0] <= grant[1] | grant[3] | grant[5] | grant[7] | grant[9] | grant[11] | grant[13] | grant[15];
-        lane_q[1] <= grant[2] | grant[3] | grant[6] | grant[7] | grant[10] | grant[11] | grant[14] | grant[15];
-        lane_q[2] <= grant[4] | grant[5] | grant[6] | grant[7] | grant[12] | grant[13] | grant[14] | grant[15];
-        lane_q[3] <= grant[8] | grant[9] | grant[10] | grant[11] | grant[12] | grant[13] | grant[14] | grant[15];
+        lane_q <= lane_number;
     end
 
     // Read the granted entry and build the record
@@ -129,7 +141,7 @@ module lta_event_merge (
 
     always @* begin
         picked = 79'd0;
-        for (entry = 0; entry < 64; entry = entry + 1)
+        for (entry = 0; entry < 4 * LANES; entry = entry + 1)
             picked = picked | (entries[79*entry +: 79] & {79{select_q[entry]}});
     end
 
@@ -148,32 +160,35 @@ module lta_event_merge (
     end
 
     // Flag dropped events until software clears them
-    reg [15:0] overflow_q;
+    reg [LANES-1:0] overflow_q;
 
     always @(posedge clk) begin
         if (!reset_n)
-            overflow_q <= 16'd0;
+            overflow_q <= {LANES{1'b0}};
         else
             overflow_q <= dropped | (overflow_q & ~overflow_clear);
     end
 
     // Count drops
-    reg  [15:0] dropped_q;
-    reg  [4:0]  dropped_total_q;
-    wire [15:0] pair_sum;
-    wire [11:0] quad_sum;
-    wire [7:0]  octet_sum;
-    wire [4:0]  dropped_total = {1'b0, octet_sum[3:0]} + {1'b0, octet_sum[7:4]};
+    localparam OCTETS = LANES / 8;
+
+    reg  [LANES-1:0]       dropped_q;
+    reg  [4:0]             dropped_total_q;
+    wire [LANES-1:0]       pair_sum;
+    wire [3*LANES/4-1:0]   quad_sum;
+    wire [4*OCTETS-1:0]    octet_sum;
+    wire [4:0]             dropped_total = (OCTETS == 1) ? {1'b0, octet_sum[3:0]}
+                                                         : {1'b0, octet_sum[3:0]} + {1'b0, octet_sum[4*OCTETS-1 -: 4]};
 
     genvar part;
     generate
-        for (part = 0; part < 8; part = part + 1) begin : g_pair
+        for (part = 0; part < LANES / 2; part = part + 1) begin : g_pair
             assign pair_sum[2*part +: 2] = {1'b0, dropped_q[2*part]} + {1'b0, dropped_q[2*part+1]};
         end
-        for (part = 0; part < 4; part = part + 1) begin : g_quad
+        for (part = 0; part < LANES / 4; part = part + 1) begin : g_quad
             assign quad_sum[3*part +: 3] = {1'b0, pair_sum[4*part +: 2]} + {1'b0, pair_sum[4*part+2 +: 2]};
         end
-        for (part = 0; part < 2; part = part + 1) begin : g_octet
+        for (part = 0; part < OCTETS; part = part + 1) begin : g_octet
             assign octet_sum[4*part +: 4] = {1'b0, quad_sum[6*part +: 3]} + {1'b0, quad_sum[6*part+3 +: 3]};
         end
     endgenerate
@@ -188,7 +203,7 @@ module lta_event_merge (
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            dropped_q <= 16'd0;
+            dropped_q <= {LANES{1'b0}};
             dropped_total_q <= 5'd0;
             drop_low_q <= 5'd0;
             drop_low_shown_q <= 5'd0;

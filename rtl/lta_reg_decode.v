@@ -1,29 +1,36 @@
 // Register decode
-module lta_reg_decode (
-    input  wire         clk,
-    input  wire         reset_n,
-    input  wire         scan_en,
-    input  wire         request_pending,
-    input  wire         request_write,
-    input  wire [15:0]  request_address,
-    input  wire [31:0]  request_write_data,
-    output wire         served,
-    output wire [31:0]  served_read_data,
-    input  wire [47:0]  timestamp,
-    input  wire [15:0]  overflow,
-    input  wire [31:0]  drop_count,
-    input  wire [9:0]   fifo_level,
-    output wire [15:0]  event_enable,
-    output wire [15:0]  overflow_clear,
-    output wire [3:0]   rs_req,
-    output wire         rs_we,
-    output wire [11:0]  rs_addr,
-    output wire [31:0]  rs_wdata,
-    input  wire [3:0]   rs_ack,
-    input  wire [127:0] rs_rdata
+module lta_reg_decode #(
+    parameter       QUADS = 4,
+    // FIFO_LEVEL bits 18:16, which the eight-lane block leaves at zero
+    parameter [2:0] PARTITIONS_FIELD = 3'd0
+) (
+    input  wire                clk,
+    input  wire                reset_n,
+    input  wire                scan_en,
+    input  wire                request_pending,
+    input  wire                request_write,
+    input  wire [15:0]         request_address,
+    input  wire [31:0]         request_write_data,
+    output wire                served,
+    output wire [31:0]         served_read_data,
+    input  wire [47:0]         timestamp,
+    input  wire [4*QUADS-1:0]  overflow,
+    input  wire [31:0]         drop_count,
+    input  wire [9:0]          fifo_level,
+    output wire [4*QUADS-1:0]  event_enable,
+    output wire [4*QUADS-1:0]  overflow_clear,
+    output wire [QUADS-1:0]    rs_req,
+    output wire                rs_we,
+    output wire [11:0]         rs_addr,
+    output wire [31:0]         rs_wdata,
+    input  wire [QUADS-1:0]    rs_ack,
+    input  wire [32*QUADS-1:0] rs_rdata
 );
 
     localparam [31:0] BLOCK_ID = 32'h4C54_4131;
+    localparam        LANES = 4 * QUADS;
+
+    integer quad;
 
     localparam [1:0] IDLE = 2'd0;
     localparam [1:0] ACCESS = 2'd1;
@@ -68,7 +75,7 @@ module lta_reg_decode (
     wire [3:0] target = address_q[15:12];
     wire       low_page = (address_q[11:3] == 9'd0);
     wire       top_page = (target == 4'd0) & low_page;
-    wire [3:0] quad_select;
+    reg  [QUADS-1:0] quad_select;
     wire       select_id = top_page & (address_q[2:0] == 3'd0);
     wire       select_time_low = top_page & (address_q[2:0] == 3'd1);
     wire       select_time_high = top_page & (address_q[2:0] == 3'd2);
@@ -77,19 +84,19 @@ module lta_reg_decode (
     wire       select_fifo_level = top_page & (address_q[2:0] == 3'd5);
     wire       select_event_enable = top_page & (address_q[2:0] == 3'd6);
 
-    assign quad_select[0] = (target == 4'd1);
-    assign quad_select[1] = (target == 4'd2);
-    assign quad_select[2] = (target == 4'd3);
-    assign quad_select[3] = (target == 4'd4);
+    always @* begin
+        for (quad = 0; quad < QUADS; quad = quad + 1)
+            quad_select[quad] = (target == quad[3:0] + 4'd1);
+    end
 
     // Step through the transfer
-    reg [3:0] rs_ack_q;
+    reg [QUADS-1:0] rs_ack_q;
 
     always @* begin
         case (state)
             IDLE: next_state = start ? ACCESS : IDLE;
-            ACCESS: next_state = (quad_select != 4'd0) ? WAIT : DONE;
-            WAIT: next_state = (rs_ack_q != 4'd0) ? DONE : WAIT;
+            ACCESS: next_state = (quad_select != {QUADS{1'b0}}) ? WAIT : DONE;
+            WAIT: next_state = (rs_ack_q != {QUADS{1'b0}}) ? DONE : WAIT;
             DONE: next_state = IDLE;
         endcase
     end
@@ -106,42 +113,42 @@ module lta_reg_decode (
     wire top_read = access & ~write_q;
 
     // Top registers
-    reg [15:0] time_high_q;
-    reg [15:0] event_enable_q;
-    reg [15:0] overflow_clear_q;
+    reg [15:0]      time_high_q;
+    reg [LANES-1:0] event_enable_q;
+    reg [LANES-1:0] overflow_clear_q;
 
     always @(posedge clk) begin
         if (!reset_n) begin
             time_high_q <= 16'd0;
-            event_enable_q <= 16'hFFFF;
-            overflow_clear_q <= 16'd0;
+            event_enable_q <= {LANES{1'b1}};
+            overflow_clear_q <= {LANES{1'b0}};
         end else begin
             if (top_read & select_time_low)
                 time_high_q <= timestamp[47:32];
             if (top_write & select_event_enable)
-                event_enable_q <= write_data_q[15:0];
-            overflow_clear_q <= write_data_q[15:0] & {16{top_write & select_overflow}};
+                event_enable_q <= write_data_q[LANES-1:0];
+            overflow_clear_q <= write_data_q[LANES-1:0] & {LANES{top_write & select_overflow}};
         end
     end
 
     wire [31:0] top_read_data = (BLOCK_ID & {32{select_id}})
                               | (timestamp[31:0] & {32{select_time_low}})
                               | ({16'd0, time_high_q} & {32{select_time_high}})
-                              | ({16'd0, overflow} & {32{select_overflow}})
+                              | ({{(32-LANES){1'b0}}, overflow} & {32{select_overflow}})
                               | (drop_count & {32{select_drop_count}})
-                              | ({22'd0, fifo_level} & {32{select_fifo_level}})
-                              | ({16'd0, event_enable_q} & {32{select_event_enable}});
+                              | ({13'd0, PARTITIONS_FIELD, 6'd0, fifo_level} & {32{select_fifo_level}})
+                              | ({{(32-LANES){1'b0}}, event_enable_q} & {32{select_event_enable}});
 
     // Forward to a partition's register slice
-    reg [3:0]   rs_req_q;
-    reg [127:0] rs_rdata_q;
+    reg [QUADS-1:0]    rs_req_q;
+    reg [32*QUADS-1:0] rs_rdata_q;
 
     always @(posedge clk) begin
         if (!reset_n) begin
-            rs_req_q <= 4'd0;
-            rs_ack_q <= 4'd0;
+            rs_req_q <= {QUADS{1'b0}};
+            rs_ack_q <= {QUADS{1'b0}};
         end else begin
-            rs_req_q <= quad_select & {4{access}};
+            rs_req_q <= quad_select & {QUADS{access}};
             rs_ack_q <= rs_ack;
         end
     end
@@ -150,10 +157,13 @@ module lta_reg_decode (
         rs_rdata_q <= rs_rdata;
     end
 
-    wire [31:0] quad_read_data = (rs_rdata_q[31:0] & {32{rs_ack_q[0]}})
-                               | (rs_rdata_q[63:32] & {32{rs_ack_q[1]}})
-                               | (rs_rdata_q[95:64] & {32{rs_ack_q[2]}})
-                               | (rs_rdata_q[127:96] & {32{rs_ack_q[3]}});
+    reg [31:0] quad_read_data;
+
+    always @* begin
+        quad_read_data = 32'd0;
+        for (quad = 0; quad < QUADS; quad = quad + 1)
+            quad_read_data = quad_read_data | (rs_rdata_q[32*quad +: 32] & {32{rs_ack_q[quad]}});
+    end
 
     // Return read data, and zero for a write
     reg [31:0] read_data_q;
