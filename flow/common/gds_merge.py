@@ -7,9 +7,11 @@ platform = os.environ["PLATFORM_DIR"]
 build = os.environ["BUILD_DIR"]
 block = os.environ["BLOCK"]
 
-# A top reads the partition of its own grade from the folder beside its own
+# A top reads the partition of its own grade or build from the folder beside its own; the
+# four-lane derivative reads the base partition
 is_top = block.startswith("lta_top")
-partition = "lta_quad" + block[len("lta_top"):] if is_top else None
+variant = block[len("lta_top"):]
+partition = "lta_quad" + (variant if variant in ("_g1250", "_lp") else "") if is_top else None
 
 # Read the DEF with the platform's layer map and every LEF
 technology = pya.Technology()
@@ -31,7 +33,10 @@ print("gds: read %s, top cell %s" % (block, top.name))
 # Replace each cell's abstract by the cell's own GDS
 sources = [os.path.join(platform, "gds", "asap7sc7p5t_28_%s_220121a.gds" % vt) for vt in ("R", "L", "SL")]
 partition_gds = os.path.join(build, "..", partition, "6_final.gds") if is_top else ""
-if is_top and os.path.exists(partition_gds):
+if is_top:
+    if not os.path.exists(partition_gds):
+        print("gds: no partition GDS at %s" % partition_gds)
+        os._exit(1)
     sources.append(partition_gds)
 replaced = set()
 for source in sources:
