@@ -21,11 +21,20 @@ LP_PARTITION := $(PARTITION)_$(LP)
 LP_TOP := $(TOP)_$(LP)
 LP_LEVELS := $(LP_PARTITION) $(LP_TOP)
 module_of = $(patsubst %_$(LP),%,$(patsubst %_$(GRADE),%,$(1)))
+
+# The four-lane derivative is a top of its own over two placements of the base partition
+KR4_TOP := $(TOP)_kr4
+
 STAGES := synth floorplan place cts route final views
 
 include tools/flow.mk
 -include tools/sim.mk
 -include model/model.mk
+
+define newline
+
+
+endef
 
 # RTL of each level, as its design file lists it
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -40,6 +49,7 @@ RTL_$(LP_PARTITION) := $(call design_files,$(LP_PARTITION))
 RTL_$(LP_TOP) := $(call design_files,$(LP_TOP))
 DEFINES_$(LP_PARTITION) := $(call design_defines,$(LP_PARTITION))
 DEFINES_$(LP_TOP) := $(call design_defines,$(LP_TOP))
+RTL_$(KR4_TOP) := $(call design_files,$(KR4_TOP))
 
 # Target checks that sign-off does not make, and the late changes
 -include tools/checks.mk
@@ -51,6 +61,8 @@ MACROS_lta_quad := fakeram_256x64
 MACROS_lta_top := fakeram_256x128
 RESETS_lta_quad := rst_core_n
 RESETS_lta_top := rst_core_n rst_reg_n
+MACROS_$(KR4_TOP) := $(MACROS_lta_top)
+RESETS_$(KR4_TOP) := $(RESETS_lta_top)
 $(foreach variant,$(GRADE) $(LP),$(foreach level,$(LEVELS),$(eval MACROS_$(level)_$(variant) := $(MACROS_$(level))) $(eval RESETS_$(level)_$(variant) := $(RESETS_$(level)))))
 macro_libs = $(foreach macro,$(MACROS_$(1)),$(LIB_DIR)/$(macro).lib)
 macro_lefs = $(foreach macro,$(MACROS_$(1)),$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -70,11 +82,14 @@ MACRO_LIBS_$(GRADE_TOP) = $(call macro_libs,lta_top) $(GRADE_QUAD_VIEWS)/$(PARTI
 LP_QUAD_VIEWS := $(BUILD)/$(LP_PARTITION)/views
 MACRO_LIBS_$(LP_PARTITION) = $(MACRO_LIBS_lta_quad)
 MACRO_LIBS_$(LP_TOP) = $(call macro_libs,lta_top) $(LP_QUAD_VIEWS)/$(PARTITION)_slow.lib
+BLACKBOXES_$(KR4_TOP) = $(BLACKBOXES_lta_top)
+MACRO_LIBS_$(KR4_TOP) = $(MACRO_LIBS_lta_top)
 
 # The top's layout reads the partition's hand-off views
 QUAD_VIEW_FILES := $(QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
 $(QUAD_VIEW_FILES): $(QUAD_VIEWS)/views.done ;
-$(BUILD)/$(TOP)/floorplan.stamp: $(QUAD_VIEW_FILES)
+$(BUILD)/$(TOP)/floorplan.stamp $(BUILD)/$(KR4_TOP)/floorplan.stamp: $(QUAD_VIEW_FILES)
+$(BUILD)/$(KR4_TOP)/cts.stamp: flow/common/trunk.tcl
 GRADE_QUAD_VIEW_FILES := $(GRADE_QUAD_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(GRADE_QUAD_VIEWS)/$(PARTITION)_$(corner).lib)
 $(GRADE_QUAD_VIEW_FILES): $(GRADE_QUAD_VIEWS)/views.done ;
 $(BUILD)/$(GRADE_TOP)/floorplan.stamp: $(GRADE_QUAD_VIEW_FILES)
@@ -197,12 +212,12 @@ ci-flow: $(BUILD)/$(PARTITION)/3_place.odb
 	$(call layout,$(PARTITION),flow/common/check_place.tcl,check_place)
 	$(call prove,$(PARTITION),$(BUILD)/$(PARTITION)/3_place.v,$(RTL_$(PARTITION)),$(call macro_libs,$(PARTITION)))
 
-# Continuous integration: the benches with coverage and mutants, the 1.25 GHz grade's and
-# the power-recovered build's bench on their RTL, the timestamp run, which idles 2^24
-# cycles and so stays out of sign-off's bench list that every mutant repeats, the proofs
-# behind the lock-acquired top's exception, the grade's output entries and the
-# power-recovered lane and FIFO, the partition through placement with its proof, early
-# sign-off of both levels, and the floorplan and scan targets
+# Continuous integration: the benches with coverage and mutants, the 1.25 GHz grade's, the
+# power-recovered build's and the four-lane derivative's bench on their RTL, the timestamp
+# run, which idles 2^24 cycles and so stays out of sign-off's bench list that every mutant
+# repeats, the proofs behind the lock-acquired top's exception, the grade's output entries
+# and the power-recovered lane and FIFO, the partition through placement with its proof,
+# early sign-off of the partition and both tops, and the floorplan and scan targets
 CI_OUT := $(BUILD)/ci
 .PHONY: ci
 ci:
@@ -210,12 +225,15 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/$(TOP)
 	signoff run signoff/$(GRADE_TOP).toml --only design,bench -j $(THREADS) --out $(CI_OUT)/$(GRADE_TOP)
 	signoff run signoff/$(LP_TOP).toml --only design,bench -j $(THREADS) --out $(CI_OUT)/$(LP_TOP)
+	signoff run signoff/$(KR4_TOP).toml --only design,bench -j $(THREADS) --out $(CI_OUT)/$(KR4_TOP)
 	$(MAKE) --no-print-directory sim-timestamp
 	$(MAKE) --no-print-directory prove-multicycle prove-ready-skid prove-lp-rtl
 	$(MAKE) --no-print-directory ci-flow
 	signoff run signoff/$(PARTITION).toml --early $(BUILD)/$(PARTITION)/3_place.def -j $(THREADS) --out $(CI_OUT)/$(PARTITION).early
 	$(MAKE) --no-print-directory synth-$(TOP) QUAD_BLACKBOX=1
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(THREADS) --out $(CI_OUT)/$(TOP).early
+	$(MAKE) --no-print-directory synth-$(KR4_TOP) QUAD_BLACKBOX=1
+	signoff run signoff/$(KR4_TOP).toml --early $(BUILD)/$(KR4_TOP)/1_synth.v -j $(THREADS) --out $(CI_OUT)/$(KR4_TOP).early
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=place
 	$(MAKE) --no-print-directory check-reset check-selftest
 	@echo "ci: every step passed"
@@ -351,6 +369,31 @@ signoff-checks-$(GRADE): views-$(GRADE_PARTITION) views-$(GRADE_TOP)
 prove-lp: $(BUILD)/$(LP_PARTITION)/views/views.done
 	$(call prove,$(LP_PARTITION),$(BUILD)/$(LP_PARTITION)/views/$(PARTITION).v,$(RTL_$(LP_PARTITION)),$(call macro_libs,$(LP_PARTITION)),$(PARTITION),$(DEFINES_$(LP_PARTITION)))
 
+# The derivative's parameters must leave the released tops as they were: synthesize each
+# released top from release 1.3's RTL and compare the netlist byte for byte with the
+# build's. RELEASED_OVERRIDE names files laid over that RTL, for the check's bad case.
+RELEASED_COMMIT := 9446417
+RELEASED_DIR := $(BUILD)/released
+RELEASED_TOPS := $(TOP) $(GRADE_TOP) $(LP_TOP)
+RELEASED_OVERRIDE ?=
+.PHONY: check-released-netlists
+check-released-netlists: $(foreach level,$(RELEASED_TOPS),$(BUILD)/$(level)/1_synth.v)
+	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/src
+	git archive $(RELEASED_COMMIT) rtl | tar -x -C $(RELEASED_DIR)/src
+	$(if $(RELEASED_OVERRIDE),cp $(RELEASED_OVERRIDE) $(RELEASED_DIR)/src/rtl/)
+	$(foreach level,$(RELEASED_TOPS),$(call synthesize,released/$(level),$(addprefix $(RELEASED_DIR)/src/,$(RTL_$(level))),constraints/$(level).func.sdc,$(MACRO_LIBS_$(level)),$(call macro_lefs,$(level)),,$(RESETS_$(level)),$(call module_of,$(level)),$(DEFINES_$(level)))$(newline))
+	@status=0; for level in $(RELEASED_TOPS); do \
+	    if cmp -s $(RELEASED_DIR)/$$level/1_synth.v $(BUILD)/$$level/1_synth.v; then \
+	        echo "check-released-netlists: $$level netlist equals release 1.3's"; \
+	    else echo "check-released-netlists: $$level netlist differs from release 1.3's: FAIL"; status=1; fi; \
+	done; exit $$status
+
+# The comparison, then its bad case, whose merge takes another lane encoder
+.PHONY: check-released
+check-released: check-released-netlists
+	$(call expect_failure,released_netlist,lta_top netlist differs,check-released-netlists \
+	    RELEASED_OVERRIDE=tests/cases/released_netlist/lta_event_merge.v RELEASED_DIR=$(BUILD)/released_selftest)
+
 # Target checks of the power-recovered build, on its own layouts, netlists and views
 .PHONY: signoff-checks-$(LP)
 signoff-checks-$(LP): views-$(LP_PARTITION) views-$(LP_TOP)
@@ -358,20 +401,42 @@ signoff-checks-$(LP): views-$(LP_PARTITION) views-$(LP_TOP)
 	$(MAKE) --no-print-directory prove-lp prove-lp-rtl
 	@echo "signoff-checks-$(LP): every target check of the power-recovered build passed, but those listed open in signoff/pending"
 
+# Target checks of the four-lane derivative, on its own layout, netlist and views over the
+# base partition's
+kr4_netlists = $(BUILD)/$(PARTITION)/views/$(PARTITION).v $(BUILD)/$(KR4_TOP)/views/$(KR4_TOP).v
+kr4_hierarchy = TOP_MODULE=$(KR4_TOP) TOP_NETLIST=$(BUILD)/$(KR4_TOP)/views/$(KR4_TOP).v \
+    TOP_SPEF='$(BUILD)/$(KR4_TOP)/views/$(KR4_TOP)_{role}.spef' TOP_SDC='constraints/$(KR4_TOP).{mode}.sdc' \
+    FLAT_SDC='$(BUILD)/$(KR4_TOP)/views/$(KR4_TOP).{mode}.{corner}.sdc' SLVT_TOP=$(BUILD)/$(KR4_TOP)/6_final.def \
+    TOP_CHAINS=$(BUILD)/$(KR4_TOP)/scan_chains.txt SCAN_PARTITIONS=2 SCAN_NETLISTS="$(kr4_netlists)" CHECK_TB_DEFINES=LTA_TB_KR4
+
+KR4_CHECKS := $(BUILD)/checks_kr4
+.PHONY: signoff-checks-kr4
+signoff-checks-kr4: views-$(PARTITION) views-$(KR4_TOP)
+	python3 scripts/bump_sources.py --check --columns 3 signoff/$(KR4_TOP).toml
+	$(MAKE) --no-print-directory check-floorplan BLOCK=$(KR4_TOP) STAGE=route
+	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan $(kr4_hierarchy) CHECKS=$(KR4_CHECKS)
+	$(MAKE) --no-print-directory check-views VIEWS_LEVELS=$(KR4_TOP) CHECKS=$(KR4_CHECKS)
+	$(MAKE) --no-print-directory check-reset TOP_MODULE=$(KR4_TOP) CHECK_TB_DEFINES=LTA_TB_KR4 CHECKS=$(KR4_CHECKS) \
+	    RESET_RTL="$(RTL_$(KR4_TOP)) tb/models/ICGx1_ASAP7_75t_R.v" RESET_NETLISTS="$(kr4_netlists)"
+	$(MAKE) --no-print-directory check-released CHECKS=$(KR4_CHECKS)
+	@echo "signoff-checks-kr4: every target check of the four-lane derivative passed, but those listed open in signoff/pending"
+
 # Sign-off of every level, and of each late change where its rules are present, then of
-# the grade. SIGNOFF_FLAGS=--record writes each run's figures to runs/signoff.csv, and
-# SIGNOFF_FLAGS_LEVEL=--record those of one level alone.
+# the grade, the power-recovered build and the four-lane derivative. SIGNOFF_FLAGS=--record
+# writes each run's figures to runs/signoff.csv, and SIGNOFF_FLAGS_LEVEL=--record those of
+# one level alone.
 SIGNOFF_FLAGS ?=
 ECO_SIGNOFF := $(if $(wildcard eco/eco.mk),$(foreach n,1 2 3,signoff-$(TOP)_eco$(n)))
 GRADE_SIGNOFF := signoff-checks-$(GRADE) $(foreach level,$(GRADE_LEVELS),signoff-$(level))
 LP_SIGNOFF := signoff-checks-$(LP) $(foreach level,$(LP_LEVELS),signoff-$(level))
-signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(GRADE_SIGNOFF) $(LP_SIGNOFF)
+KR4_SIGNOFF := signoff-checks-kr4 signoff-$(KR4_TOP)
+signoff: signoff-checks $(foreach level,$(LEVELS),signoff-$(level)) $(ECO_SIGNOFF) $(GRADE_SIGNOFF) $(LP_SIGNOFF) $(KR4_SIGNOFF)
 signoff-%: $(BUILD)/%/views/views.done
 	signoff run signoff/$*.toml $(or $(SIGNOFF_FLAGS_$*),$(SIGNOFF_FLAGS))
 
 # Layout pictures of the README and the specification, scaled from each level's final picture
 .PHONY: doc-images
-doc-images: $(foreach level,$(LEVELS) $(GRADE_LEVELS) $(LP_LEVELS),doc/images/$(level).png)
+doc-images: $(foreach level,$(LEVELS) $(GRADE_LEVELS) $(LP_LEVELS) $(KR4_TOP),doc/images/$(level).png)
 doc/images/%.png: $(BUILD)/%/6_final.png
 	convert $< -resize 300x -colors 256 -set comment "written by make doc-images from $<" $@
 

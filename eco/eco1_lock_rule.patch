@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -259,19 +259,19 @@
+--- a/doc/interface.rst	2026-12-27 15:34:51.736961011 +0000
++++ b/doc/interface.rst	2026-12-27 15:34:51.739869923 +0000
+@@ -260,19 +260,19 @@
  * Searching: a match in the current group at offset ``k`` (the lowest, if
    several match) makes ``k`` the candidate, with a marker count of 1.
  * Confirming: 16 valid words after the last marker, the candidate is tested
@@ -26,8 +26,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Once locked, the frame word ``w`` is window bits ``2k+63 : 2k`` of the
  ``w``-th valid word after the marker's window. A frame is used only when
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst
-+++ b/doc/spec.rst
+--- a/doc/spec.rst	2026-12-27 15:34:51.753028780 +0000
++++ b/doc/spec.rst	2026-12-27 15:34:51.755933675 +0000
 @@ -139,8 +139,9 @@
  At 8 offsets per cycle, acquisition is therefore at most three frames longer
  than at 32, or about 65 cycles at the lanes' 74% fill. Throughput stays one
@@ -40,7 +40,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  The lock update (stage 3) is the one-cycle lock path. It and the aligner must
  keep at least 10% of the period (89 ps) of setup slack at placement, because
-@@ -652,7 +653,7 @@
+@@ -1001,7 +1002,7 @@
  existing clock leaves and scan chains. Each change has an RTL patch in
  ``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
  the changed layout against the patched RTL, and its own sign-off run at both
@@ -50,8 +50,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  .. list-table::
     :header-rows: 1
 diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
---- a/rtl/lta_lock_rule.v
-+++ b/rtl/lta_lock_rule.v
+--- a/rtl/lta_lock_rule.v	2026-12-27 15:34:51.768555808 +0000
++++ b/rtl/lta_lock_rule.v	2026-12-27 15:34:51.771248606 +0000
 @@ -6,8 +6,8 @@
      output wire       last_miss
  );
@@ -64,8 +64,8 @@ diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
      localparam [1:0] LAST_MARKER = MARKERS_TO_LOCK - 1;
      localparam [1:0] LAST_MISS = MISSES_TO_DROP - 1;
 diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
---- a/tb/lane_search_tb.sv
-+++ b/tb/lane_search_tb.sv
+--- a/tb/lane_search_tb.sv	2026-12-27 15:34:51.784178300 +0000
++++ b/tb/lane_search_tb.sv	2026-12-27 15:34:51.787302514 +0000
 @@ -234,8 +234,8 @@
  
      // Read the plusargs
@@ -78,9 +78,9 @@ diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
      void'($value$plusargs("lock_markers=%d", lock_markers));
      void'($value$plusargs("drop_misses=%d", drop_misses));
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv
-+++ b/tb/lta_top_tb.sv
-@@ -12,6 +12,10 @@
+--- a/tb/lta_top_tb.sv	2026-12-27 15:34:51.801773859 +0000
++++ b/tb/lta_top_tb.sv	2026-12-27 15:34:51.805498319 +0000
+@@ -27,6 +27,10 @@
    localparam int WAIT_ACK = 1;
    localparam int WAIT_DROP = 2;
  
@@ -91,16 +91,16 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    localparam bit [15:0] TOP_ID = 16'h0000;
    localparam bit [15:0] TOP_TIME_LO = 16'h0001;
    localparam bit [15:0] TOP_TIME_HI = 16'h0002;
-@@ -466,7 +470,7 @@
+@@ -512,7 +516,7 @@
  
    // Both resets from time zero, then release
    task automatic start_test();
--    model = new(16, 32, 2, 3);
-+    model = new(16, 32, LOCK_MARKERS, DROP_MISSES);
-     for (int l = 0; l < 16; l++)
+-    model = new(`LTA_LANES, 32, 2, 3);
++    model = new(`LTA_LANES, 32, LOCK_MARKERS, DROP_MISSES);
+     for (int l = 0; l < `LTA_LANES; l++)
        new_lane(l, random.below(32));
      lane_on = 0;
-@@ -638,10 +642,10 @@
+@@ -838,10 +842,10 @@
      note("missed markers, drops, slips and field errors");
      push_missed(0, 1, 1);
      push_missed(1, 1, 1);
@@ -115,7 +115,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      for (int l = 6; l < 8; l++) begin
        spec = current_frame(l);
        spec.slip_symbols = l == 6 ? 37 : 70;
-@@ -669,7 +673,7 @@
+@@ -872,7 +876,7 @@
  
      note("a second round of misses on locked lanes");
      push_missed(0, 2, 1);
@@ -123,17 +123,21 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
 +    push_missed(9, DROP_MISSES, 1);
      run_cycles(800);
  
-     for (int l = 0; l < 16; l++) begin
-@@ -883,7 +887,7 @@
-     commit_scripts();
- 
+     for (int l = 0; l < `LTA_LANES; l++) begin
+@@ -1191,10 +1195,10 @@
      // Lane 10 loses lock while its request waits, and times out while unlocked
+ `ifdef LTA_TB_KR4
+     if (script_base == 8)
+-      for (int f = 6; f < 9; f++)
++      for (int f = 6; f < 6 + DROP_MISSES; f++)
+         gen[2].script[f].miss_marker = 1;
+ `else
 -    for (int f = 6; f < 9; f++)
 +    for (int f = 6; f < 6 + DROP_MISSES; f++)
        gen[10].script[f].miss_marker = 1;
+ `endif
  
-     note("handshake scripts run");
-@@ -989,7 +993,7 @@
+@@ -1324,7 +1328,7 @@
      end
  
      note("the final step of a lock is written when lock drops");
@@ -142,12 +146,12 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      while (model.lane[1].drops == 0)
        run_cycles(16);
      gen[1].step_toggle = 0;
-@@ -1607,7 +1611,7 @@
+@@ -2131,7 +2135,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
      random = new(seed * 31 + 5);
--    model = new(16, 32, 2, 3);
-+    model = new(16, 32, LOCK_MARKERS, DROP_MISSES);
+-    model = new(`LTA_LANES, 32, 2, 3);
++    model = new(`LTA_LANES, 32, LOCK_MARKERS, DROP_MISSES);
      $display("[0] %s: seed %0d, clk_core period %0.3f ns", test_name, seed, core_period);
  
      fork

@@ -11,13 +11,12 @@ INSERTION_PS = 595.0
 INSERTION_CORNER = "SS"
 PARTITION_SKEW_PS = 80.0
 HIERARCHY_SKEW_PS = 100.0
-GROUPS = flat_timing.PARTITIONS + ["lta_top"]
 
 
 def measure(corner, options):
     sink_file = os.path.abspath(os.path.join(options.work, "sinks_%s.tsv" % corner))
     script = flat_timing.preamble(corner, options.sdc, options.quad_netlist, options.top_netlist,
-                                  options.quad_spef, options.top_spef, options.work)
+                                  options.quad_spef, options.top_spef, options.work, options.top_module)
     script += "set sink_file %s\nsource %s\n" % (sink_file, os.path.join(flat_timing.ROOT, "scripts", "clock_sinks.tcl"))
     _, crossing = flat_timing.run("clock_%s" % corner, script, options.work)
 
@@ -40,18 +39,18 @@ def measure(corner, options):
                 unclocked.append(name)
                 continue
             first = name.split("/")[0]
-            groups.setdefault(first if first in flat_timing.PARTITIONS else "lta_top", []).append((latency, name))
+            groups.setdefault(first if first in options.partitions else options.top_module, []).append((latency, name))
     return groups, unclocked, crossing
 
 
-def judge(corner, groups, unclocked, crossing):
+def judge(corner, groups, unclocked, crossing, levels):
     print("  corner %s (note: %d nets through partition pins carry the top's parasitics only)" % (corner, crossing))
     passed = not unclocked
     if unclocked:
         print("    %d sinks without a clock arrival, such as %s FAIL" % (len(unclocked), " ".join(unclocked[:3])))
 
     # Judge the skew of each partition
-    for group in GROUPS:
+    for group in levels:
         sinks = groups.get(group, [])
         if not sinks:
             print("    %-8s has no clock sink FAIL" % group)
@@ -59,7 +58,7 @@ def judge(corner, groups, unclocked, crossing):
             continue
         low, high = min(sinks), max(sinks)
         skew = high[0] - low[0]
-        limited = group != "lta_top"
+        limited = group != levels[-1]
         ok = not limited or skew <= PARTITION_SKEW_PS
         print("    %-8s %6d sinks, latency %.1f to %.1f ps, skew %.1f ps%s %s"
               % (group, len(sinks), low[0], high[0], skew, " (at most %.0f)" % PARTITION_SKEW_PS if limited else "",
@@ -88,6 +87,7 @@ def main():
     parser.add_argument("--quad-spef", required=True, help="path with {corner} or {role}")
     parser.add_argument("--top-spef", required=True, help="path with {corner} or {role}")
     parser.add_argument("--sdc", required=True, help="the top's functional SDC")
+    parser.add_argument("--top-module", default="lta_top")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
@@ -97,13 +97,20 @@ def main():
     if INSERTION_CORNER not in options.corners:
         print("check-clock: FAIL (the %s corner is not measured)" % INSERTION_CORNER)
         return 1
+    try:
+        options.partitions = flat_timing.partitions(options.top_netlist, options.top_module)
+    except (flat_timing.SessionError, OSError) as error:
+        print("  error: %s" % error)
+        print("check-clock: FAIL")
+        return 1
+    levels = options.partitions + [options.top_module]
     passed = True
     with concurrent.futures.ThreadPoolExecutor(max_workers=len(options.corners)) as pool:
         jobs = {corner: pool.submit(measure, corner, options) for corner in options.corners}
         print("  timing %s in %s" % (" and ".join(options.corners), options.work))
         for corner, job in jobs.items():
             try:
-                passed &= judge(corner, *job.result())
+                passed &= judge(corner, *job.result(), levels)
             except (flat_timing.SessionError, OSError, ValueError) as error:
                 print("  corner %s: error: %s" % (corner, error))
                 passed = False

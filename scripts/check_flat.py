@@ -17,7 +17,7 @@ def time_session(mode, corner, options):
     if not os.path.isfile(sdc):
         raise flat_timing.SessionError("flat_%s_%s: no SDC at %s" % (mode, corner, sdc))
     script = flat_timing.preamble(corner, sdc, options.quad_netlist, options.top_netlist, options.quad_spef,
-                                  options.top_spef, options.work)
+                                  options.top_spef, options.work, options.top_module)
     script += "source %s\n" % os.path.join(flat_timing.ROOT, "scripts", "flat_slack.tcl")
     text, crossing = flat_timing.run("flat_%s_%s" % (mode, corner), script, options.work)
     results = {}
@@ -38,13 +38,14 @@ def main():
     parser.add_argument("--quad-spef", required=True, help="path with {corner} or {role}")
     parser.add_argument("--top-spef", required=True, help="path with {corner} or {role}")
     parser.add_argument("--sdc", required=True, help="the top's SDC, path with {mode} and maybe {corner}")
+    parser.add_argument("--top-module", default="lta_top")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"])
     parser.add_argument("--work", required=True)
     options = parser.parse_args()
 
-    print("check-flat: setup and hold slack of lta_top with its partitions, modes %s, corners %s"
-          % (" ".join(options.modes), " ".join(options.corners)))
+    print("check-flat: setup and hold slack of %s with its partitions, modes %s, corners %s"
+          % (options.top_module, " ".join(options.modes), " ".join(options.corners)))
     sessions = [(mode, corner) for mode in options.modes for corner in options.corners]
     passed = True
     with concurrent.futures.ThreadPoolExecutor(max_workers=min(4, len(sessions))) as pool:

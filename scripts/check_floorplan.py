@@ -21,6 +21,9 @@ CHANNEL_UM = 12.0
 AGAINST_UM = 2.0
 PIN_EDGE_UM = 1.0
 SPINE_UM = (45.0, 55.0)
+# The derivative's spine stands behind a channel east of its partitions, so it is measured
+# from the partitions' east edge to the die's east edge less the channel of the settings.
+COLUMN_SPINE_UM = (40.0, 50.0)
 
 LEVELS = {
     "lta_quad": {
@@ -36,6 +39,15 @@ LEVELS = {
         "chains": {"clk_core": [16, 17, 18], "clk_reg": [19]},
         "macros": {"lta_quad": 4, "fakeram_256x128": 2},
         "sides": [("corner", ["clk_core", "rst_core_n"]),
+                  ("west", ["lane_*", "scan_en", "scan_in*"]),
+                  ("east", ["evt_*", "reg_*", "scan_out*", "clk_reg", "rst_reg_n"])],
+    },
+    "lta_top_kr4": {
+        "top_layer": "M7",
+        "chains": {"clk_core": [8, 9, 10], "clk_reg": [11]},
+        "macros": {"lta_quad": 2, "fakeram_256x128": 2},
+        "sides": [("corner south", ["clk_core"]),
+                  ("corner west", ["rst_core_n"]),
                   ("west", ["lane_*", "scan_en", "scan_in*"]),
                   ("east", ["evt_*", "reg_*", "scan_out*", "clk_reg", "rst_reg_n"])],
     },
@@ -202,6 +214,64 @@ def check_top_macros(design, lef):
     report("capture SRAMs", halves == {"north", "south"}, "one above and one below the middle: %s" % " ".join(sorted(halves)))
 
 
+def setting(paths, name):
+    """A number that the flow's settings set, or None."""
+    value = None
+    for path in paths:
+        with open(path) as stream:
+            for line in stream:
+                match = re.match(r"\s*set\s+%s\s+([-+0-9.eE]+)\s*$" % name, line)
+                if match:
+                    value = float(match.group(1))
+    return value
+
+
+def check_column_macros(design, lef, level, settings):
+    die = design.die
+    core = design.core(lef)
+    found = macros_of(design, lef, LEVELS[level]["macros"])
+    quads = sorted(found.get("lta_quad", []), key=lambda quad: quad[2][1])
+    rams = found.get("fakeram_256x128", [])
+    if len(quads) != 2:
+        report("partitions", False, "%d partitions placed, 2 wanted" % len(quads))
+        return
+    report("orientation", all(quad[1]["orient"] == "N" for quad in quads),
+           " ".join("%s %s" % (quad[0], quad[1]["orient"]) for quad in quads))
+
+    # Check the column, south to north
+    south, north = quads
+    report("column", [south[0], north[0]] == ["u_quad0", "u_quad1"] and abs(south[2][0] - north[2][0]) < 0.01
+           and south[2][3] <= north[2][1],
+           "south %s, north %s, west edges at x %.2f and %.2f" % (south[0], north[0], south[2][0], north[2][0]))
+    channels = {"west edge": min(south[2][0], north[2][0]) - die[0], "south edge": south[2][1] - die[1],
+                "middle": north[2][1] - south[2][3], "north edge": die[3] - north[2][3]}
+    for name, width in channels.items():
+        report("channel", 0 <= width <= CHANNEL_UM, "%s %.2f um (at most %.0f)" % (name, width, CHANNEL_UM))
+
+    # Check the spine and the capture SRAMs against the core's east edge
+    channel, spine_setting = setting(settings, "channel"), setting(settings, "spine")
+    if channel is None or spine_setting is None:
+        raise layout_reader.ReadError("no channel or spine in the flow's settings")
+    east = max(south[2][2], north[2][2])
+    spine = (east + channel, die[2])
+    width = spine[1] - spine[0]
+    report("channel", 0 <= die[2] - east - spine_setting <= CHANNEL_UM,
+           "east of the partitions %.2f um, to a spine of %.2f um (at most %.0f)"
+           % (die[2] - east - spine_setting, spine_setting, CHANNEL_UM))
+    report("spine", COLUMN_SPINE_UM[0] <= width <= COLUMN_SPINE_UM[1],
+           "%.2f um from x %.2f, behind a %.2f um channel, to the die's east edge (%.0f to %.0f)"
+           % (width, spine[0], channel, *COLUMN_SPINE_UM))
+    middle = (die[1] + die[3]) / 2
+    halves = set()
+    for name, ram, ram_box in rams:
+        pins = facing(ram["orient"])
+        gap = core[2] - ram_box[2]
+        halves.add("north" if ram_box[1] >= middle else "south" if ram_box[3] <= middle else "across")
+        report("capture SRAM", ram["orient"] == "N" and pins == "west" and 0 <= gap <= AGAINST_UM and ram_box[0] >= spine[0],
+               "%s %s, %.2f um from the core's east edge, pins face %s" % (name, ram["orient"], gap, pins))
+    report("capture SRAMs", halves == {"north", "south"}, "one above and one below the middle: %s" % " ".join(sorted(halves)))
+
+
 def check_pins(design, level):
     llx, lly, urx, ury = design.die
     signals = {name: pin for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
@@ -218,11 +288,14 @@ def check_pins(design, level):
             unknown.append(name)
         elif edges[edge] > PIN_EDGE_UM:
             wrong.append("%s off the edge" % name)
-        elif rule == "corner":
+        elif rule.startswith("corner"):
+            # A corner rule may also name the edge that the pin must sit on
             distance = math.hypot(pin["x"] - llx, pin["y"] - lly)
             print("  %s %.2f um from the south-west corner" % (name, distance))
             if distance > CLOCK_CORNER_UM:
                 wrong.append("%s %.1f um from the corner" % (name, distance))
+            elif rule != "corner" and edge != rule.split()[1]:
+                wrong.append("%s on the %s edge" % (name, edge))
         elif edge != rule:
             wrong.append("%s on the %s edge" % (name, edge))
     report("pin sides", signals and not wrong and not unknown,
@@ -301,6 +374,8 @@ def main():
         if options.block == "lta_quad":
             check_utilization(design, lef, options.stage)
             check_quad_macros(design, lef)
+        elif options.block == "lta_top_kr4":
+            check_column_macros(design, lef, options.block, options.settings)
         else:
             check_top_macros(design, lef)
         check_pins(design, options.block)

@@ -7,7 +7,7 @@ import re
 import sys
 
 LIMIT_PCT = 32.0
-PARTITIONS = 4
+PARTITION = "lta_quad"
 CELL = re.compile(r"^[A-Za-z0-9]+_ASAP7_75t_(R|L|SL|SRAM)$")
 # Taps, fill and decap cells have no function and are left out of the count.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -44,7 +44,8 @@ def count(path, module):
             flavours[match.group(1)] += 1
     if not flavours:
         raise ValueError("no standard cell instance in %s" % path)
-    return flavours
+    partitions = sum(master == PARTITION for master, _ in instances)
+    return flavours, partitions
 
 
 def line(name, flavours):
@@ -59,24 +60,28 @@ def line(name, flavours):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--quad", required=True, help="final netlist (.v) or DEF of lta_quad")
-    parser.add_argument("--top", required=True, help="final netlist (.v) or DEF of lta_top")
+    parser.add_argument("--top", required=True, help="final netlist (.v) or DEF of the top")
+    parser.add_argument("--top-module", default="lta_top")
     options = parser.parse_args()
 
     print("check-slvt: at most %.0f%% SLVT cells at each level and in all" % LIMIT_PCT)
     try:
         print("  reading %s" % options.quad)
-        quad = count(options.quad, "lta_quad")
+        quad, _ = count(options.quad, PARTITION)
         print("  reading %s" % options.top)
-        top = count(options.top, "lta_top")
+        top, partitions = count(options.top, options.top_module)
+        if not partitions:
+            raise ValueError("%s places no %s instance" % (options.top, PARTITION))
     except ValueError as error:
         print("  error: %s" % error)
         print("check-slvt: FAIL (error)")
         return 1
     whole = collections.Counter()
-    for _ in range(PARTITIONS):
+    for _ in range(partitions):
         whole.update(quad)
     whole.update(top)
-    results = [line("lta_quad", quad), line("lta_top (own cells)", top), line("all (4 lta_quad + top)", whole)]
+    results = [line(PARTITION, quad), line("%s (own cells)" % options.top_module, top),
+               line("all (%d %s + top)" % (partitions, PARTITION), whole)]
     print("check-slvt: %s" % ("PASS" if all(results) else "FAIL"))
     return 0 if all(results) else 1
 

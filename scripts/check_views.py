@@ -32,6 +32,7 @@ if {{[catch {{read_sdc {sdc}}} message]}} {{
     puts "Error: $message"
 }}
 puts "SDC end"
+{bounded}
 source {root}/flow/common/port_slack.tcl
 dict for {{port slacks}} [port_slacks] {{
     puts "PORT $port $slacks"
@@ -59,11 +60,48 @@ def standalone_faults(path):
             words = text.split()
             if not words or words[0].startswith("#"):
                 continue
+            # A dollar sign inside braces is part of a name, such as a register's $_DFF_P_
+            bare = text
+            while True:
+                stripped = re.sub(r"\{[^{}]*\}", "", bare)
+                if stripped == bare:
+                    break
+                bare = stripped
             if words[0] not in SDC_COMMANDS:
                 faults.append("line %d runs %s" % (first, words[0]))
-            elif "$" in text or "-reference_pin" in words:
+            elif "$" in bare or "-reference_pin" in words:
                 faults.append("line %d names a variable or a reference pin" % first)
     return faults
+
+
+def bounded_pins(path):
+    """[(start, pin)] for each pin that a set_max_delay of the SDC ends on, with the SDC's
+    own -from expression, or an empty one."""
+    bounds = []
+    command = ""
+    with open(path) as handle:
+        for line in handle:
+            command += line.strip()
+            if command.endswith("\\"):
+                command = command[:-1] + " "
+                continue
+            text, command = command, ""
+            if not text.startswith("set_max_delay") or " -to " not in text:
+                continue
+            head, tail = text.split(" -to ", 1)
+            start = head.split(" -from ", 1)[1].strip() if " -from " in head else ""
+            bounds += [(start, pin) for pin in re.findall(r"get_pins \{([^{}]+)\}", tail)]
+    return bounds
+
+
+def bound_script(bounds):
+    """Session lines that time each bounded pin from its bound's start."""
+    lines = []
+    for start, pin in bounds:
+        origin = "-from %s " % start if start else ""
+        lines.append("set paths [find_timing_paths %s-to [get_pins {%s}] -path_delay max]" % (origin, pin))
+        lines.append('puts "BOUND {%s} [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : \"none\"}]"' % pin)
+    return "\n".join(lines)
 
 
 def slack(text):
@@ -134,15 +172,38 @@ def time_session(level, mode, corner, options):
     work = os.path.abspath(os.path.join(options.work, level))
     libs = flat_timing.liberty(CORNERS[corner], flat_timing.flavours([netlist]), work)
     libs += block_libraries(netlist, options.block, names)
+    bounds = bounded_pins(sdc)
+    bounded = [pin for start, pin in bounds]
     script = SESSION.format(libs=" ".join(libs), netlist=netlist, level=level, spef=spef, sdc=sdc,
-                            root=flat_timing.ROOT)
+                            root=flat_timing.ROOT, bounded=bound_script(bounds))
     log = run_sta("%s_%s" % (mode, corner), script, work)
     if "SDC end\n" not in log:
         raise CheckError("sta stopped before the SDC was read")
     reading = log.split("SDC begin\n", 1)[1].split("SDC end\n", 1)[0]
     complaints = [line for line in reading.splitlines() if re.match(r"(Warning|Error)", line)]
+
+    # A maximum delay may end on a block's pin that has no check, such as an unread input of
+    # a hardened partition. The timer calls that pin no valid endpoint but still times the
+    # path to it, which is accepted only where the session shows that path.
+    timed = {}
+    for line in log.splitlines():
+        if line.startswith("BOUND "):
+            match = re.match(r"BOUND \{([^{}]+)\} (\S+)$", line)
+            if not match:
+                raise CheckError("unparsed line in the sta log: %s" % line)
+            timed[match.group(1)] = match.group(2)
+    for pin in bounded:
+        if timed.get(pin, "none") == "none":
+            raise CheckError("reading %s: no path is timed to %s, which a maximum delay bounds" % (sdc, pin))
+    for line in list(complaints):
+        match = re.match(r"Warning 1551: .* '([^']+)' is not a valid endpoint\.$", line)
+        if match and match.group(1) in bounded:
+            complaints.remove(line)
     if complaints:
         raise CheckError("reading %s: %s" % (sdc, complaints[0]))
+    if bounded:
+        worst = min(slack(value) for value in timed.values())
+        print("  %s %s %s: %d pins bounded by a maximum delay, worst slack %.2f ps" % (level, mode, corner, len(bounded), worst))
 
     # Pair each port's figures with the router's
     with open(reference) as handle:

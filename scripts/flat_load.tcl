@@ -1,4 +1,4 @@
-# Flat load of lta_top with its partitions
+# Flat load of a top with its partitions
 
 # Read the caller's cells and both netlists
 # Silence the kit's warning on timing groups of output pins
@@ -8,10 +8,10 @@ foreach lib $libs {
 }
 read_verilog $quad_netlist
 read_verilog $top_netlist
-link_design lta_top
+link_design $top
 
 # Read parasitics, each partition under its instance
-foreach instance {u_quad0 u_quad1 u_quad2 u_quad3} {
+foreach instance $partitions {
     read_spef -path $instance $quad_spef
 }
 read_spef $top_spef
@@ -28,6 +28,12 @@ foreach clock [all_clocks] {
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+
+# Name the level that holds a pin
+proc level_of {pin} {
+    set first [lindex [split $pin /] 0]
+    expr {$first ne $pin && $first in $::partitions ? $first : $::top}
+}
 
 # Sort the drivers that lack parasitics
 # A net through a partition pin is timed from the top's parasitics alone, so its loads inside the
@@ -55,8 +61,8 @@ foreach line [split $annotation "\n"] {
             lappend bare $driver
         }
     } elseif {[regexp {^  (\S+)$} $line -> load]} {
-        set driver_level [expr {[regexp {^(u_quad\d+)/} $driver -> instance] ? $instance : "lta_top"}]
-        set load_level [expr {[regexp {^(u_quad\d+)/} $load -> instance] ? $instance : "lta_top"}]
+        set driver_level [level_of $driver]
+        set load_level [level_of $load]
         if {$driver_level eq $load_level} {
             lappend split "$driver>$load"
         }

@@ -1,11 +1,11 @@
-# Flat OpenSTA sessions of lta_top with its four partitions
+# Flat OpenSTA sessions of a top with its partitions
 import os
 import re
 import subprocess
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
-PARTITIONS = ["u_quad%d" % index for index in range(4)]
+PARTITION_MODULE = "lta_quad"
 LIBRARY_PARTS = {"AO": "211120.lib.gz", "INVBUF": "220122.lib.gz", "OA": "211120.lib.gz", "SEQ": "220123.lib",
                  "SIMPLE": "211120.lib.gz"}
 FLAVOURS = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
@@ -61,14 +61,30 @@ def need(path, what):
     return os.path.abspath(path)
 
 
-def preamble(corner, sdc, quad_netlist, top_netlist, quad_spef, top_spef, work):
+def partitions(top_netlist, top):
+    """Instances of the partition in the top module, in netlist order."""
+    with open(need(top_netlist, "%s netlist" % top), errors="replace") as handle:
+        text = handle.read()
+    body = re.search(r"^\s*module\s+%s\b(.*?)^\s*endmodule\b" % re.escape(top), text, re.M | re.S)
+    if body is None:
+        raise SessionError("%s holds no module %s" % (top_netlist, top))
+    found = re.findall(r"^\s*%s\s+([A-Za-z_]\w*)\s*\(" % PARTITION_MODULE, body.group(1), re.M)
+    if not found:
+        raise SessionError("%s places no %s instance in %s" % (top_netlist, PARTITION_MODULE, top))
+    return found
+
+
+def preamble(corner, sdc, quad_netlist, top_netlist, quad_spef, top_spef, work, top="lta_top"):
     """Tcl that loads both levels, their parasitics and the top's SDC at one corner.
 
     The SPEF paths may hold {corner} (SS, FF) or {role} (slow, fast).
     """
-    netlists = [need(quad_netlist, "lta_quad netlist"), need(top_netlist, "lta_top netlist")]
+    instances = partitions(top_netlist, top)
+    netlists = [need(quad_netlist, "lta_quad netlist"), need(top_netlist, "%s netlist" % top)]
     names = {"corner": corner, "role": ROLES.get(corner, corner)}
     values = {
+        "top": top,
+        "partitions": " ".join(instances),
         "libs": " ".join(liberty(corner, flavours(netlists), work)),
         "quad_netlist": netlists[0],
         "top_netlist": netlists[1],
