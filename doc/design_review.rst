@@ -20,7 +20,11 @@ specification's new section alone. Runs P1 to P9 are the grade's closure runs
 for the power-recovered build, and rows X1 to X14 from the review of that build, worked on
 the requirements, the plan's section on power recovery and the specification's section
 *Power recovery* alone. Runs L0 to L11 are that build's runs
-(``runs/l0_l11_power_recovery.rst``) and R11 its release run.
+(``runs/l0_l11_power_recovery.rst``) and R11 its release run. Rows R22 to R24 come from
+reading release 1.3's records for the four-lane derivative, and rows Y1 to Y14 from the
+review of the derivative, worked on the requirements, the plan's section on the derivative
+and the specification's and the *Interface* page's new sections alone. Runs K0 to K3 are
+the derivative's runs (``runs/k0_k3_four_lane.rst``) and R12 its release run.
 
 .. list-table::
    :header-rows: 1
@@ -595,9 +599,15 @@ the requirements, the plan's section on power recovery and the specification's s
        top's, without which routing kept 2,283 violations (L8). The lane word
        gates of run L10 moved lane 9's first entry half into the east channel
        and its clock to 678.9 ps, which the 1.25 GHz top's caps mended (L11).
-       Open: nothing but the caps and the clock check holds an entry
-       together.
-     - The power-recovered top's clock check (L1, R11); runs L2 to L11
+       In the four-lane derivative (K1 to K3) each lane's queue, its four
+       entries with their gates, is one placement group in a region beside
+       that lane's event pins, with no density cap: an entry's registers
+       reach at most 25.2 um from their median and its gate 27.1 um, against
+       147 um and 63.8 um in release 1.1's top, and the latest clock sink
+       arrives at 476.2 ps. Closed in the derivative; the released tops keep
+       their caps as released.
+     - The power-recovered top's clock check (L1, R11); runs L2 to L11; the
+       derivative's clock check and ``scripts/queue_spread.py`` (K3, R12)
    * - R21
      - Sign-off counts each SRAM at a fixed 3 mW or 5 mW, so the grade's power
        cost (+6.0% and +6.5% for an 11% faster clock) leaves out the SRAMs'
@@ -720,3 +730,164 @@ the requirements, the plan's section on power recovery and the specification's s
      - minor
      - Corrected; the breakdown's add-up check has a 0.05 mW tolerance.
      - ``scripts/power_breakdown.py`` (L0)
+   * - R22
+     - Release 1.1's partition reads ``rs_wdata[31:24]`` nowhere, so its views
+       give those pins no check, and the top leaves their nets untimed
+       (``lta_top`` built them as 960 ps of buffers, R6). A later metal-only
+       change that reads them would meet the same miss in the derivative.
+     - major
+     - The derivative's functional constraints bound the 16 nets into
+       ``u_quad0`` and ``u_quad1`` to 430 ps from the decode's write-data
+       register's clock pin, the partition's own ``rs_*`` input budget, with
+       the reason written beside it. The hand-off SDC carries the bound, and
+       the views check times a path to each of the 16 pins.
+     - Sign-off's timing lists the 16 paths, worst +115.8 ps at SS
+       (``u_quad1/rs_wdata[26]``, K3); ``check-views`` (K3, R12)
+   * - R23
+     - With the merge and its queues at the spine's middle, lane 0's events
+       leave ``u_quad0`` near y = 12 to 45 um while the merge sits near
+       y = 150 um, so an entry's writer and reader lie 105 to 140 um apart.
+     - major
+     - Each lane's event port registers and queue are one placement group in
+       a 22 um by 22 um region of the spine beside that lane's event pins;
+       only the read multiplexer, grant and record register gather at the
+       middle.
+     - ``scripts/queue_spread.py`` on the routed derivative (K3); its clock
+       check (K3, R12)
+   * - R24
+     - A derivative that kept the module name ``lta_top`` would hand off a
+       netlist, LEF and GDS cell of the released block's name with another
+       outline and 520 lane pins, and the plan's parameter from the design
+       file has no key there.
+     - major
+     - The derivative is its own module ``lta_top_kr4`` with ``u_quad0`` and
+       ``u_quad1`` under it. The units take their lane or partition count as
+       a parameter whose default is the released one, and ``lta_top_kr4``
+       sets it at each instance. The released tops synthesize to release
+       1.3's netlists byte for byte.
+     - ``make check-released`` (K0, R12); the views name ``lta_top_kr4``; the
+       released configurations' record checks (R12)
+   * - Y1
+     - The channel between the partitions and the spine came out 12.05 um:
+       the die was counted from an 11.88 um west channel while the partitions
+       stand on the 0.432 um grid at x = 11.664 um.
+     - serious
+     - The die's width is counted from the partitions' placed west edge, so
+       the channel east of them is the 11.88 um setting and the spine
+       45.95 um. The floorplan check measures the channel east of the
+       partitions against 12 um and the spine against 40 to 50 um, and fails
+       on a bad case of each.
+     - ``check-floorplan`` on the routed derivative (K3, R12)
+   * - Y2
+     - The die's height lost a rail pair to rounding (298.62 um), leaving an
+       11.34 um north channel, and the stated channels did not match the
+       coordinates.
+     - minor
+     - The height is rounded with a tolerance, so the die is 299.16 um tall:
+       the channels are 11.90 um (south, the partitions on the 0.048 um track
+       grid), 11.86 um (middle) and 11.88 um (north), as the specification
+       now states.
+     - ``check-floorplan`` (K3, R12)
+   * - Y3
+     - Aligning a partition's pin to the top's mean arrival does not bound the
+       skew across the hierarchy by itself: a 70 ps spread at the top and an
+       80 ps spread in the partition, 10 ps off, reach 110 ps.
+     - major
+     - The alignment uses the partition's insertion delay from its view at the
+       tree's slew (283.1 ps), and the clock check measures the skew across
+       the hierarchy on every sink of both levels, flat, at SS, TT and FF.
+     - ``check-clock``: 55.0, 42.1 and 38.2 ps against 100 ps (K3)
+   * - Y4
+     - The top's insertion had no budget, and the clock pessimism on paths
+       across the boundary, whose common path ends at the corner buffer, was
+       not counted.
+     - major
+     - Measured instead of budgeted: the latest sink arrives at 476.2 ps at
+       SS. Flat timing with 5% OCV and no credit beyond the common path times
+       every boundary path in both modes at SS and FF.
+     - ``check-clock`` and ``check-flat`` (K3, R12)
+   * - Y5
+     - Hold across the partition boundary at FF was not budgeted; the branches
+       are aligned on the slow view only.
+     - major
+     - Flat timing at FF covers the boundary paths; the worst hold there is
+       inside the top's merge queues (+8.0 ps), and sign-off's hold at FF
+       holds the partition's ports to its views.
+     - ``check-flat`` at FF, sign-off's slack (K3, R12)
+   * - Y6
+     - The 430 ps bound on the unread write-data nets had no stated start, and
+       nothing bounds their hold.
+     - minor
+     - The bound counts from the register's clock pin (set with
+       ``-ignore_clock_latency``), like the partition's budget, which counts
+       from the mean arrival where the decode's register sits within the
+       skew limit. No flop reads the nets today, so no hold path exists; a
+       revision that reads them is signed off with its own hold check.
+     - Sign-off's timing of the 16 paths (K3)
+   * - Y7
+     - The timestamp's route to the west channel was not placed and could run
+       about 400 um in a cycle.
+     - minor
+     - The counter is placed east of ``u_quad0`` (x about 105 um, y 75 to
+       97 um); its first stage stands in the west channel and reaches it over
+       the partition on M7, and both partitions' copies are one further stage
+       beside their ``ts_value`` pins, as in ``lta_top``.
+     - Sign-off's setup at SS, +114.5 ps worst (K3)
+   * - Y8
+     - The register slice paths to ``u_quad1`` could run 270 um within the
+       top's 430 ps share.
+     - minor
+     - The decode stands beside ``u_quad0``'s slice pins (y about 78 um), so
+       the longest slice path runs about 150 um to ``u_quad1``.
+     - Sign-off's slack: worst ``rs_*`` input of ``u_quad1`` +115.8 ps (K3)
+   * - Y9
+     - The absent windows' acknowledge and reset behaviour and the meaning of
+       ``PARTITIONS`` on ``lta_top`` were not given.
+     - minor
+     - The *Interface* page says a request to windows 3 and 4 is served as one
+       to an unused address, waits out a core reset as any request does, and
+       that ``PARTITIONS`` reads 0 on the eight-lane block, which predates it.
+     - Bench runs ``fields``, ``stream``, ``core_reset`` and ``both_resets``
+       of ``lta_top_kr4``
+   * - Y10
+     - Chain lengths were not given, and the spares join the chains after the
+       tree, with no clock named.
+     - minor
+     - The spares hang on free-running ``clk_core`` leaves and join the
+       ``clk_core`` chains 8 to 10, as in ``lta_top``; the shift simulation
+       flushes the final netlist with them: chains of 839 to 840 flops in the
+       partitions, 1,676, 1,665 and 1,668 on ``clk_core`` and 87 on
+       ``clk_reg``. Apply both resets after a scan operation, as for
+       ``lta_top``.
+     - ``check-scan`` and ``check-clock`` on the final netlist (K3, R12)
+   * - Y11
+     - The review's inputs lacked the SRAM size, east-edge pin room, the
+       ``clk_reg`` tree and the partition's pin positions.
+     - minor
+     - The specification's section gives the SRAM (16.72 um by 84 um), the
+       pin bands and the ``clk_reg`` tree; the partition's pins are those of
+       the partition floorplan.
+     - Document
+   * - Y12
+     - The plan and the specification disagreed on size, the farthest queue,
+       defines against parameters, channel widths and R20.
+     - minor
+     - The specification holds the measured figures: 9,812 synthesized cells,
+       the farthest queue region about 111 um from the middle, parameters, the
+       channels as placed, and R20 closed in the derivative.
+     - Document
+   * - Y13
+     - "Round-robin, so one record per cycle at eight lane words per cycle"
+       does not follow, and the event rate that the queues absorb was not
+       given.
+     - minor
+     - The *Interface* page now separates the lane word rate, the merge's one
+       event per cycle and the stream's drain, and says that events raised
+       faster than that fill the queues and are then dropped.
+     - Bench run ``stream`` (round-robin order and drain)
+   * - Y14
+     - "The late changes would drop in" had no run behind it.
+     - minor
+     - The specification and the README say that the late-change revisions
+       are not signed off on the derivative.
+     - Document

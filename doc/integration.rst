@@ -458,6 +458,89 @@ that rests on the SRAM model's clock-pin energy, which the gates hold back:
      - 0.44% and 1.59%
      - 0.23% and 0.96%
 
+The four-lane derivative
+------------------------
+
+``lta_top_kr4`` is a second block beside the eight-lane one, for a four-lane
+link: two placements of the base partition, ``u_quad0`` and ``u_quad1``, in one
+column on the west, with a 46 um spine on their east (specification,
+*Four-lane derivative*). Its function at the ports is ``lta_top``'s for eight
+lane streams, with the register differences on the *Interface* page: windows 3
+and 4 of ``reg_addr[15:12]`` hold no partition, ``OVERFLOW`` and
+``EVENT_ENABLE`` have eight bits (``EVENT_ENABLE`` resets to 0x00FF), and
+``FIFO_LEVEL`` bits 18:16 read 2, where the eight-lane block reads 0.
+
+``make views-lta_top_kr4`` builds its hand-off views into
+``build/lta_top_kr4/views/`` with the files of the list above, named
+``lta_top_kr4``: GDS, LEF, netlist, and the Liberty, SPEF and SDC of each
+corner. The GDS holds both partitions' layout. Every view carries the module
+name ``lta_top_kr4``, so a chip can hold both blocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``lta_top``
+     - ``lta_top_kr4``
+   * - Die
+     - 255.80 um by 298.62 um, 76,386 um2
+     - 157.52 um by 299.16 um, 47,123 um2
+   * - ``lane_valid``, ``lane_data``
+     - 16, 1,024 bits on the west edge
+     - 8, 512 bits on the west edge, each partition's lanes beside it
+   * - ``scan_in``, ``scan_out``
+     - 20 each
+     - 12 each; inputs on the west edge at the middle channel, outputs on the
+       east edge above the north SRAM
+   * - ``evt_*``
+     - east edge, middle channel
+     - east edge, between the two SRAMs
+   * - ``reg_*``, ``clk_reg``, ``rst_reg_n``
+     - east edge, south channel
+     - east edge, below the south SRAM
+   * - ``clk_core``, ``rst_core_n``
+     - south-west corner
+     - south-west corner, as ``lta_top``
+   * - Supply, bump plan
+     - M9 mesh, five bump columns a rail
+     - M9 mesh, three bump columns a rail (x = 28.5, 78.5 and 128.5 um for
+       VDD, 5 um east for VSS), the same rows
+
+The port budgets are ``lta_top``'s and count from the mean clock arrival at
+the top's registers, as above. That arrival is about 80 ps earlier than in
+``lta_top`` at SS, because the derivative's spine is shorter and its trunk
+leads straight to it, so the chip's registers on the other side of the
+``lane_`` and ``evt_`` ports must be clocked that much earlier than for
+``lta_top``, or the difference comes off the budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``, mean arrival at the top's registers, early / late
+     - 417.0 / 489.4
+     - 296.0 / 344.4
+     - 225.5 / 263.4
+   * - ``clk_reg``, mean arrival at the top's registers, early / late
+     - 89.9 / 107.1
+     - 62.0 / 73.1
+     - 46.3 / 54.2
+
+These arrivals are read from the derivative's hand-off SDC of each corner
+(run K3). Its functional SDC also bounds the 16 write-data nets into the
+partitions' unread ``rs_wdata[31:24]`` pins to 430 ps from their register's
+clock pin. A timer may call those pins no valid endpoint, since the partition's
+Liberty gives them no check, and still times the paths, as the project's
+views check confirms.
+
+The late-change revisions (B and C steppings) are partition patches. None of
+them has been built or signed off in the derivative, and the C stepping's
+two-cycle exception on ``rs_wdata[27:24]`` would have to be carried into the
+derivative's constraints in place of the 430 ps bound on those bits.
+
 Known weaknesses
 ----------------
 

@@ -732,8 +732,11 @@ Partition ``q`` takes top lanes ``4q`` to ``4q+3``, so ``u_quad0`` holds link
 lanes 0 and 1 and ``u_quad1`` link lanes 2 and 3. Events carry top lane
 numbers 0 to 7 in bits 35:32, and the latency from lane word to event, the
 queues, the overflow rule and the capture FIFO are those of ``lta_top``. The
-merge serves the eight lanes in round-robin order, so the stream drains one
-record per cycle at a sustained eight lane words per cycle.
+block takes a word on every lane in every cycle, eight lane words per cycle.
+The merge takes one event per cycle from the lane queues in round-robin order
+over the eight lanes, and the stream drains one record per cycle while
+``evt_ready`` is high. Events raised faster than that on average fill the
+queues and are then dropped, as in ``lta_top``.
 
 Register differences:
 
@@ -748,8 +751,9 @@ Register differences:
      - Partitions 0 and 1
    * - ``reg_addr[15:12]`` = 3, 4
      - Partitions 2 and 3
-     - No partition. A request is acknowledged as any other, a read returns
-       0 and a write does nothing.
+     - No partition. A request is served as one to an unused address: it is
+       acknowledged after the same handshake, waits out a core reset as any
+       request does, a read returns 0 and a write does nothing.
    * - ``OVERFLOW``
      - Bits 15:0, one per lane
      - Bits 7:0, one per lane. Bits 15:8 read 0.
@@ -758,7 +762,7 @@ Register differences:
      - Bits 7:0, reset 0x00FF. Bits 15:8 read 0 and are not written.
    * - ``FIFO_LEVEL`` bits 18:16 (``PARTITIONS``)
      - Reserved, reads 0
-     - Reads 2, the number of partitions, so that software can tell the
-       two blocks apart
+     - Reads 2, the number of partitions. A value of 0 marks the eight-lane
+       block, which predates the field, so software can tell the two apart.
 
 Every other register, field and reset value is that of ``lta_top``.

@@ -1323,6 +1323,162 @@ words, was built and taken out again (runs L10 and L11): it needed the
 1.25 GHz top's caps on the east channel as well, and its lane could not be
 proved equal to the 1.125 GHz grade's in the time of the release.
 
+Four-lane derivative
+--------------------
+
+``lta_top_kr4`` is the analyzer for a four-lane link (200GBASE-KR4). It holds
+two placements of release 1.1's base partition, ``u_quad0`` and ``u_quad1``,
+unchanged, with their routed database and views, and watches eight lane
+streams. Its ports, registers and function are on the *Interface* page. It
+builds in ``build/lta_top_kr4`` from ``designs/lta_top_kr4.json``,
+``constraints/lta_top_kr4.func.sdc`` and ``.shift.sdc``, ``flow/lta_top_kr4``
+and ``signoff/lta_top_kr4.toml``, and ``make signoff`` signs it off after the
+power-recovered build. It is signed off with the base partition only: the
+late-change revisions are partition patches, and none of them has been built
+or signed off in the derivative.
+
+.. image:: images/lta_top_kr4.png
+   :width: 160
+   :alt: Routed top level of the four-lane derivative
+
+Units and parameters
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative's top is a module of its own, so that its netlist, LEF and GDS
+cell carry its name. It reuses the top's units. The lane stage and the event
+merge take a ``LANES`` parameter and the register decode a ``QUADS``
+parameter, with the released counts (16 and 4) as defaults, and the decode's
+``PARTITIONS_FIELD`` parameter (default 0) gives ``FIFO_LEVEL`` bits 18:16.
+``lta_top_kr4`` sets them to 8, 2 and 2 at its instances, so its design file
+needs no define. The timestamp, the capture FIFO, the crossing and the queues
+are used as they are. With the defaults the released tops synthesize to
+release 1.3's netlists byte for byte, which ``make check-released`` compares
+for ``lta_top``, ``lta_top_g1250`` and ``lta_top_lp`` (run K0). The merge's
+lane encoder is written bit by bit for that reason: a loop that ORs whole lane
+numbers gives the same logic but another netlist, and the check's bad case is
+that loop.
+
+The top's own logic synthesizes to 9,812 cells, against about 9,500 planned:
+half of ``lta_top``'s lane staging, event ports and queues, with the FIFO,
+crossing, decode and timestamp unchanged.
+
+Floorplan
+~~~~~~~~~
+
+One column of two partitions, both R0, stands on the west, with the spine on
+their east against the die's east edge. The partitions stand on the 0.432 um
+grid where sites and tracks meet, at x = 11.664 um, so the west channel is
+11.66 um. The die's width is counted from their placed east edge: an 11.88 um
+channel and the spine of S um, rounded down to the site grid. Its height is
+3 x 11.88 + 2 x 131.76 um. With S = 46 um the die is 157.52 um by 299.16 um,
+or 47,123 um2 against the goal of 50,000 um2 and ``lta_top``'s 76,386 um2. The
+partitions stand at y = 11.904 um and 155.52 um on the 0.048 um track grid,
+which makes the south channel 11.90 um, the middle one 11.86 um and the north
+one 11.88 um. The spine is 45.95 um wide, from x = 111.56 um to the die's east
+edge.
+
+The spine takes the two capture SRAMs (16.72 um by 84 um) upright against the
+core's east edge, one below and one above the middle, pins facing west into a
+logic column of about 27 um. The stream leaves the east edge between the SRAMs,
+beside the capture FIFO's head, the register port and ``clk_reg`` below the
+south SRAM and the scan outputs above the north one. The lanes enter the west
+edge beside their partitions, and both lane stages stand in the west channel
+between the pins and the partitions' west edges. The timestamp counter is
+placed east of ``u_quad0``. Its first stage stands in the west channel, which
+it reaches over the partition on M7, and each partition's copy is one further
+stage beside its ``ts_value`` pins, so both copies are two stages from the
+counter, as in ``lta_top``. The register decode stands beside ``u_quad0``'s
+slice pins, about 150 um from ``u_quad1``'s. The scan inputs enter the west
+edge at the middle channel.
+
+The spine's width comes from the placed logic and its congestion at global
+route. At 46 um the spine's cells fill 21.7% of its free area in the routed
+layout. The repaired global route keeps within the quarter of each layer that
+it leaves to the detailed router in K1 and uses 243 gcell edges of it in K3,
+all at the lane regions' west side, where the partitions' events enter them.
+At 40 um the same logic left 935 gcell edges in that reserve there (run K2).
+Every one of these layouts routes in detail with no violation. The spine is
+therefore 46 um, which leaves the die 2,877 um2 inside its goal.
+
+Each lane's event port registers and queue, its four entries with their clock
+gates, are placed as one group in a region of the spine beside that lane's
+event pins, 22 um wide from the spine's west side and 22 um tall around the
+pins. In the routed layout an entry's registers reach at most 25.2 um from
+their median and its gate at most 27.1 um (``scripts/queue_spread.py``), where
+``lta_top``'s reach 147 um. Only the merge's read multiplexer, grant and
+record register gather at the spine's middle, about 111 um from the farthest
+queue. No density cap is set, since no report of the derivative asks for one.
+
+Clocking
+~~~~~~~~
+
+``clk_core`` enters at the south-west corner. The flow lays the trunk: a
+buffer at the corner, then buffers every 45 um along the south channel and up
+the channel between the partitions and the spine to a root buffer at the
+spine's middle, from which the tree builder builds the spine's tree with its
+clock gates balanced. Three branches leave the corner buffer: one to
+``u_quad0``'s clock pin beside it, one up the west channel to ``u_quad1``'s pin
+144 um north, and one up the west channel to a root buffer at its middle, from
+which the lane stages' tree is built. The capture SRAMs hang on the nearest
+leaf buffers of the spine's tree. ``clk_reg`` has its own small tree from the
+east edge to the register crossing and the top's ``clk_reg`` chain.
+
+The flow then reads the partition's insertion delay from its slow view at the
+tree's slew (283.1 ps at 25 ps) and puts delay buffers in front of each
+partition's pin until the pin leads the mean arrival of the top's own flops by
+that delay, within 10 ps. It aligns the west channel's tree with the spine's
+in the same way. Repair may not move, size or clone the trunk's buffers. The
+clock check then measures every sink of both levels flat (run K3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``lta_top_kr4`` (K3)
+     - ``lta_top`` (R11)
+     - Target
+   * - Insertion delay from the clock pin, SS
+     - 476.2 ps
+     - 561.0 ps
+     - 595 ps
+   * - Skew across the hierarchy, SS / TT / FF
+     - 55.0 / 42.1 / 38.2 ps
+     - 65.1 / 45.5 / 35.4 ps
+     - 100 ps
+   * - Skew within a partition, SS
+     - 34.0 ps
+     - 34.0 ps
+     - 80 ps
+   * - Skew of the top's own sinks, SS
+     - 42.7 ps
+     -
+     -
+
+Timing
+~~~~~~
+
+The clocks, modes, port budgets and uncertainties are ``lta_top``'s, and the
+top's paths meet the partition's own port budgets as derived for ``lta_top``,
+which sign-off times through the partition's views and the flat check across
+both levels. Release 1.1's partition reads ``rs_wdata[31:24]`` nowhere, so its
+views give those pins no check. The derivative's functional constraints give
+the 16 nets into ``u_quad0`` and ``u_quad1`` a maximum delay of 430 ps from the
+clock pin of the decode's write-data register, the partition's own input
+budget for ``rs_*``, so that a metal-only revision that reads them meets one
+cycle. No flop reads them today, so they have no hold path. Sign-off's timing
+lists the 16 paths, the worst with 115.8 ps in hand at SS.
+
+Test
+~~~~
+
+There are 12 scan chains: four in each partition and the top's four, three on
+``clk_core`` and one on ``clk_reg``, on scan ports 8 to 11. The top carries
+release 1.1's spare plan, eight sets of 24 cells (three by the register decode
+and five along the merge), added to the routed layout on free-running
+``clk_core`` leaves and stitched into chains 8 to 10. The top's chains hold
+1,676, 1,665 and 1,668 flops on ``clk_core`` and 87 on ``clk_reg``, and the
+partitions' 839 or 840 each.
+
 Verification
 ------------
 

@@ -415,3 +415,43 @@ folder, one page per decision.
      - 0
      - 2,385 partition; 6,026 top's own
      - :doc:`r11_release`
+   * - K0
+     - released tops, synthesis with the derivative's parameters
+     - synthesis of ``lta_top``, ``lta_top_g1250`` and ``lta_top_lp``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - netlists equal release 1.3's byte for byte
+     - :doc:`k0_k3_four_lane`
+   * - K1
+     - ``lta_top_kr4``, 46 um spine, laid clock trunk
+     - GDS, views, sign-off in a folder of its own
+     - +111.4 *sign-off*
+     - 0
+     - +7.3 at FF *sign-off*
+     - 0, no reserve used
+     - 0; sign-off drc and lvs failed on the GDS merge
+     - 3,184 top's own
+     - :doc:`k0_k3_four_lane`
+   * - K2
+     - ``lta_top_kr4``, 40 um spine (not taken)
+     - GDS
+     - +112.4 *flow*
+     - 0
+     - +8.1 at FF *flow*
+     - 0; 935 gcell edges in the reserve
+     - 0
+     - n/a
+     - :doc:`k0_k3_four_lane`
+   * - K3
+     - ``lta_top_kr4``, die from the partitions' edge, merge fixed
+     - GDS, views, every target check, sign-off in a folder of its own
+     - +114.5 *sign-off*
+     - 0
+     - +5.6 at FF *sign-off*
+     - 0; 243 gcell edges in the reserve
+     - 0
+     - 3,264 top's own
+     - :doc:`k0_k3_four_lane`
