@@ -536,6 +536,31 @@ clock pin. A timer may call those pins no valid endpoint, since the partition's
 Liberty gives them no check, and still times the paths, as the project's
 views check confirms.
 
+Power from sign-off on the bench's workload, an estimate that rests on the SRAM
+models (run R12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - ``lta_top`` (R7)
+     - ``lta_top_kr4`` (R12)
+   * - Partitions, each at 29.77 mW
+     - 119.06 mW
+     - 59.53 mW
+   * - Top's SRAMs, fixed allowance and Liberty power
+     - 10.00 and 6.35 mW
+     - 10.00 and 6.34 mW
+   * - Top's logic and clock tree
+     - 15.58 mW
+     - 6.82 mW
+   * - Total
+     - 150.99 mW
+     - 82.69 mW
+   * - Static IR drop at the top
+     - 1.59%
+     - 1.55%
+
 The late-change revisions (B and C steppings) are partition patches. None of
 them has been built or signed off in the derivative, and the C stepping's
 two-cycle exception on ``rs_wdata[27:24]`` would have to be carried into the

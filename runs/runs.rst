@@ -455,3 +455,13 @@ folder, one page per decision.
      - 0
      - 3,264 top's own
      - :doc:`k0_k3_four_lane`
+   * - R12
+     - all thirteen configurations, release 1.4
+     - sign-off of all thirteen and the derivative's release bars, from a clean checkout
+     - +114.4 derivative *sign-off*; releases 1.1 to 1.3 as R7, R10 and R11
+     - 0
+     - +5.6 derivative at FF *sign-off*
+     - 0
+     - 0
+     - 3,264 derivative's own
+     - :doc:`r12_release`

@@ -173,6 +173,22 @@ lta_top_g1250,setup_slack_ns,0.06507
 lta_top_g1250,synth_cells,17122
 lta_top_g1250,timed_endpoints,40450
 lta_top_g1250,wire_length_um,496944
+lta_top_kr4,bench_cycles,4096
+lta_top_kr4,bench_drain_records_per_cycle,1
+lta_top_kr4,bench_lane_words_per_cycle,8
+lta_top_kr4,cell_area_um2,3264.16
+lta_top_kr4,core_area_um2,46141.3
+lta_top_kr4,die_area_um2,47123.1
+lta_top_kr4,excepted_endpoints,372
+lta_top_kr4,exceptions,19
+lta_top_kr4,hold_slack_ns,0.00555
+lta_top_kr4,max_delays_ns,11.3189
+lta_top_kr4,period_ns,0.8889
+lta_top_kr4,power_mw,82.6868
+lta_top_kr4,setup_slack_ns,0.114445
+lta_top_kr4,synth_cells,9812
+lta_top_kr4,timed_endpoints,22384
+lta_top_kr4,wire_length_um,220885
 lta_top_lp,bench_cycles,4096
 lta_top_lp,bench_drain_records_per_cycle,1
 lta_top_lp,bench_lane_words_per_cycle,16
