@@ -40,7 +40,8 @@ release bars took 6 minutes 11 seconds.
 ``make signoff-checks``, ``signoff-checks-g1250``, ``signoff-checks-lp`` and
 ``signoff-checks-kr4`` passed, with ``prove-multicycle``, ``prove-grade``,
 ``prove-ready-skid``, ``prove-lp``, ``prove-lp-rtl`` and ``check-released``. ``.ci/run``
-with an empty HOME passed on a fresh clone of ``6d26436`` in 1,602 seconds.
+with an empty HOME passed on fresh clones of ``6d26436`` in 1,602 seconds and of
+``afd6aab``, the records commit, in 1,409 seconds.
 
 The released builds
 -------------------
