@@ -33,6 +33,7 @@
     "files": [
       "build/eco1/src/rtl/lta_sync.v",
       "build/eco1/src/rtl/lta_reset_sync.v",
+      "build/eco1/src/rtl/lta_reset_flag.v",
       "build/eco1/src/rtl/lta_sram_256x128.v",
       "build/eco1/src/rtl/lta_lane_stage.v",
       "build/eco1/src/rtl/lta_timestamp.v",

@@ -36,6 +36,7 @@
     "files": [
       "rtl/lta_sync.v",
       "rtl/lta_reset_sync.v",
+      "rtl/lta_reset_flag.v",
       "rtl/lta_sram_256x128.v",
       "rtl/lta_lane_stage.v",
       "rtl/lta_timestamp.v",

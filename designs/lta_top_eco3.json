@@ -16,6 +16,7 @@
     "build/eco3/src/rtl/lta_quad.v",
     "build/eco3/src/rtl/lta_sync.v",
     "build/eco3/src/rtl/lta_reset_sync.v",
+    "build/eco3/src/rtl/lta_reset_flag.v",
     "build/eco3/src/rtl/lta_sram_256x128.v",
     "build/eco3/src/rtl/lta_lane_stage.v",
     "build/eco3/src/rtl/lta_timestamp.v",

@@ -10,6 +10,7 @@ module lta_reg_crossing (
     output wire [31:0] reg_rdata,
     input  wire        clk_core,
     input  wire        core_reset_n,
+    input  wire        core_reset_pin_n,
     input  wire        scan_en,
     output wire        request_pending,
     output wire        request_write,
@@ -18,6 +19,38 @@ module lta_reg_crossing (
     input  wire        served,
     input  wire [31:0] served_read_data
 );
+
+    // Follow the core reset pin on the register clock
+    wire core_up;
+    reg  core_down_q;
+
+    lta_reset_flag u_core_reset_flag (
+        .clk         (clk_reg),
+        .reset_in_n  (core_reset_pin_n),
+        .reset_out_n (core_up)
+    );
+
+    always @(posedge clk_reg) begin
+        core_down_q <= ~core_up;
+    end
+
+    // Withdraw a request that is not acknowledged when the core reset begins, or that
+    // arrives during it. The core may already have served it before its internal reset
+    // cleared the result, so it is raised again only once the core side reports that the
+    // reset has ended, the request has fallen and the flag is clear. It is then served
+    // against the reset values.
+    wire busy_sync;
+    wire ack_sync;
+    reg  ack_q;
+    reg  hold_q;
+    wire hold_next = (core_down_q & ~ack_q) | (hold_q & (core_down_q | busy_sync));
+
+    always @(posedge clk_reg) begin
+        if (!reg_reset_n)
+            hold_q <= 1'b0;
+        else
+            hold_q <= hold_next;
+    end
 
     // Register the port
     reg        request_q;
@@ -29,7 +62,7 @@ module lta_reg_crossing (
         if (!reg_reset_n)
             request_q <= 1'b0;
         else
-            request_q <= reg_req;
+            request_q <= reg_req & ~hold_next;
     end
 
     // Fields are held by the requester while the request is high, so they cross unsynchronized
@@ -60,7 +93,8 @@ module lta_reg_crossing (
     );
 
     // Set the acknowledge flag when a request is served, and clear it when the request falls.
-    // Neither the flag nor the read data answers to the core reset, so a served read survives one.
+    // The core reset clears neither the flag nor the read data, so an acknowledged request
+    // stays acknowledged until the requester drops it.
     reg        served_flag;
     reg [31:0] read_data_q;
     wire       complete = served & request_sync;
@@ -89,15 +123,19 @@ module lta_reg_crossing (
             read_data_q <= served_read_data;
     end
 
+    // Report the core side busy while it is in reset, sees a request or holds the flag
+    reg busy_q;
+
+    always @(posedge clk_core) begin
+        busy_q <= request_sync | served_flag | ~core_reset_n;
+    end
+
     assign request_pending = request_sync & ~served_flag;
     assign request_write = write_q;
     assign request_address = address_q;
     assign request_write_data = write_data_q;
 
-    // Bring the flag and the core reset state back to the register clock
-    wire ack_sync;
-    wire core_running;
-
+    // Bring the flag and the busy state back to the register clock
     lta_sync u_ack_sync (
         .clk     (clk_reg),
         .reset_n (reg_reset_n),
@@ -105,17 +143,17 @@ module lta_reg_crossing (
         .q       (ack_sync)
     );
 
-    lta_sync u_core_running_sync (
+    lta_sync u_busy_sync (
         .clk     (clk_reg),
         .reset_n (reg_reset_n),
-        .d       (core_reset_n),
-        .q       (core_running)
+        .d       (busy_q),
+        .q       (busy_sync)
     );
 
-    // Raise the acknowledge only while the core is out of reset, and hold it until the flag falls
-    reg        ack_q;
+    // Raise the acknowledge only while the core is out of reset and no request is held back,
+    // and hold it until the flag falls
     reg [31:0] rdata_q;
-    wire       ack_next = ack_sync & (ack_q | core_running);
+    wire       ack_next = ack_sync & (ack_q | core_up & ~hold_q);
 
     always @(posedge clk_reg) begin
         if (!reg_reset_n) begin

@@ -223,6 +223,7 @@ module lta_top (
         .reg_rdata          (reg_rdata),
         .clk_core           (clk_core),
         .core_reset_n       (core_reset_n),
+        .core_reset_pin_n   (rst_core_n),
         .scan_en            (scan_en),
         .request_pending    (request_pending),
         .request_write      (request_write),
