@@ -69,6 +69,7 @@
       "+test=history",
       "+test=stream",
       "+test=core_reset",
+      "+test=core_reset_sweep",
       "+test=reg_reset",
       "+test=both_resets",
       "+test=random +seed=1",
