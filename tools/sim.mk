@@ -11,7 +11,7 @@ SIM_LANE_BENCH := tb/lta_ref_model.sv tb/lane_search_tb.sv
 SIM_POPPY = poppy sim --threads $(SIM_THREADS) --cache $(SIM_DIR)/cache
 
 # Runs of the top-level bench, named as signoff names them but with a dash before the seed
-SIM_RUNS := workload lock fields handshake history timestamp stream core_reset reg_reset both_resets random-1 random-2
+SIM_RUNS := workload lock fields handshake history timestamp stream core_reset core_reset_sweep reg_reset both_resets random-1 random-2
 sim_plusargs = $(if $(filter random-%,$(1)),+test=random +seed=$(patsubst random-%,%,$(1)),+test=$(1))
 
 # Lane-level search bench at each accepted search width, base lock rule unless overridden
