@@ -36,14 +36,15 @@ module lta_reg_crossing (
 
     // Withdraw a request that is not acknowledged when the core reset begins, or that
     // arrives during it. The core may already have served it before its internal reset
-    // cleared the result, so it is raised again only once the core side reports that the
-    // reset has ended, the request has fallen and the flag is clear. It is then served
-    // against the reset values.
+    // cleared the result, so it is raised again only once the internal reset has ended
+    // and the core side reports that the request has fallen and the flag is clear. It is
+    // then served against the reset values.
     wire busy_sync;
+    wire core_running;
     wire ack_sync;
     reg  ack_q;
     reg  hold_q;
-    wire hold_next = (core_down_q & ~ack_q) | (hold_q & (core_down_q | busy_sync));
+    wire hold_next = (core_down_q & ~ack_q) | (hold_q & (core_down_q | busy_sync | ~core_running));
 
     always @(posedge clk_reg) begin
         if (!reg_reset_n)
@@ -123,11 +124,13 @@ module lta_reg_crossing (
             read_data_q <= served_read_data;
     end
 
-    // Report the core side busy while it is in reset, sees a request or holds the flag
+    // Report the core side busy while it sees a request or holds the flag. A withdrawn
+    // request clears both within five core cycles, so the busy flag that the register
+    // side reads one clk_reg cycle after the withdrawal is current.
     reg busy_q;
 
     always @(posedge clk_core) begin
-        busy_q <= request_sync | served_flag | ~core_reset_n;
+        busy_q <= request_sync | served_flag;
     end
 
     assign request_pending = request_sync & ~served_flag;
@@ -135,7 +138,7 @@ module lta_reg_crossing (
     assign request_address = address_q;
     assign request_write_data = write_data_q;
 
-    // Bring the flag and the busy state back to the register clock
+    // Bring the flag, the busy state and the core reset back to the register clock
     lta_sync u_ack_sync (
         .clk     (clk_reg),
         .reset_n (reg_reset_n),
@@ -148,6 +151,13 @@ module lta_reg_crossing (
         .reset_n (reg_reset_n),
         .d       (busy_q),
         .q       (busy_sync)
+    );
+
+    lta_sync u_core_running_sync (
+        .clk     (clk_reg),
+        .reset_n (reg_reset_n),
+        .d       (core_reset_n),
+        .q       (core_running)
     );
 
     // Raise the acknowledge only while the core is out of reset and no request is held back,
