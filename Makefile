@@ -28,6 +28,7 @@ KR4_TOP := $(TOP)_kr4
 STAGES := synth floorplan place cts route final views
 
 include tools/flow.mk
+include tools/eco.mk
 -include tools/sim.mk
 -include model/model.mk
 
@@ -50,6 +51,15 @@ RTL_$(LP_TOP) := $(call design_files,$(LP_TOP))
 DEFINES_$(LP_PARTITION) := $(call design_defines,$(LP_PARTITION))
 DEFINES_$(LP_TOP) := $(call design_defines,$(LP_TOP))
 RTL_$(KR4_TOP) := $(call design_files,$(KR4_TOP))
+
+# The tops are laid out from release 1.4's RTL, taken from its commit, and the finish gives
+# each the register crossing's repair as an ECO on the routed database. Their
+# 1_synth.v is the repaired RTL's, which sign-off compares the layout with.
+LAYOUT_BASE_COMMIT := 6d26436
+LAYOUT_BASE_DIR := $(BUILD)/layout_base/$(LAYOUT_BASE_COMMIT)
+CROSSING_TOPS := $(TOP) $(GRADE_TOP) $(LP_TOP) $(KR4_TOP)
+crossing_top = $(filter $(1),$(CROSSING_TOPS))
+layout_netlist = $(if $(call crossing_top,$(1)),$(BUILD)/$(1)/base/1_synth.v,$(BUILD)/$(1)/1_synth.v)
 
 # Target checks that sign-off does not make, and the late changes
 -include tools/checks.mk
@@ -133,7 +143,8 @@ floorplan_scripts = $(common_scripts) $(call stage_scripts,$(1),floorplan.tcl) f
 place_scripts = $(common_scripts) $(call stage_scripts,$(1),place.tcl) flow/common/spares.tcl flow/common/scan_stitch.tcl
 cts_scripts = $(common_scripts) $(call stage_scripts,$(1),cts.tcl) flow/common/clock.tcl
 route_scripts = $(common_scripts) $(call stage_scripts,$(1),route.tcl) tools/hooks/route.tcl
-final_scripts = $(common_scripts) $(call stage_scripts,$(1),finish.tcl) flow/common/spares.tcl flow/common/eco_splice.tcl flow/common/gds_merge.py
+final_scripts = $(common_scripts) $(call stage_scripts,$(1),finish.tcl) flow/common/spares.tcl flow/common/eco_splice.tcl flow/common/gds_merge.py \
+    $(if $(call crossing_top,$(1)),flow/common/crossing_eco.tcl $(CROSSING_SPLICE) $(BUILD)/$(1)/1_synth.v)
 picture = QT_QPA_PLATFORM=offscreen BLOCK=$(1) STAGE=$(2) BUILD_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
     openroad -no_splash -exit flow/common/picture.tcl > $(BUILD)/$(1)/$(2)_picture.log 2>&1 \
     || { tail -5 $(BUILD)/$(1)/$(2)_picture.log; exit 1; }
@@ -145,8 +156,26 @@ $(BUILD)/%/synth.stamp: $$(RTL_$$*) designs/%.json constraints/%.func.sdc tools/
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
 	$(call synthesize,$*,$(RTL_$*),constraints/$*.func.sdc,$(MACRO_LIBS_$*),$(call macro_lefs,$*),$(BLACKBOXES_$*),$(RESETS_$*),$(call module_of,$*),$(DEFINES_$*))
 
+# Synthesis of a top from release 1.4's RTL, for its layout. The module that the repair
+# adds is not in that RTL.
+$(LAYOUT_BASE_DIR)/rtl.stamp:
+	rm -rf $(@D) && mkdir -p $(@D)
+	git archive $(LAYOUT_BASE_COMMIT) rtl | tar -x -C $(@D)
+	touch $@
+
+$(BUILD)/%/base/synth.stamp: $(LAYOUT_BASE_DIR)/rtl.stamp designs/%.json constraints/%.func.sdc tools/synth.tcl tools/flow.mk $$(MACRO_LIBS_$$*) FORCE
+	$(call stamp,$(LAYOUT_BASE_COMMIT) $(SYNTH_EFFORT) $(BLACKBOXES_$*) $(DEFINES_$*))
+
+$(BUILD)/%/base/1_synth.v: $(BUILD)/%/base/synth.stamp
+	$(call synthesize,$*/base,$(addprefix $(LAYOUT_BASE_DIR)/,$(filter-out rtl/lta_reset_flag.v,$(RTL_$*))),constraints/$*.func.sdc,$(MACRO_LIBS_$*),$(call macro_lefs,$*),$(BLACKBOXES_$*),$(RESETS_$*),$(call module_of,$*),$(DEFINES_$*))
+
+# The repair's cells, synthesized alone and spliced into each top at its finish
+CROSSING_SPLICE := $(BUILD)/crossing_repair/1_synth.v
+$(CROSSING_SPLICE): eco/crossing_repair_splice.v rtl/lta_reset_flag.v rtl/lta_sync.v constraints/$(TOP).func.sdc tools/synth.tcl tools/eco.mk
+	$(call eco_synthesize,lta_crossing_repair_splice,$(@D),rtl/lta_reset_flag.v rtl/lta_sync.v eco/crossing_repair_splice.v,constraints/$(TOP).func.sdc,,,core_reset_pin_n)
+
 # Floorplan, pins, taps, power grid and scan flops
-$(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v $$(call floorplan_scripts,$$*) FORCE
+$(BUILD)/%/floorplan.stamp: $$(call layout_netlist,$$*) $$(call floorplan_scripts,$$*) FORCE
 	$(call stamp)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
@@ -370,9 +399,11 @@ prove-lp: $(BUILD)/$(LP_PARTITION)/views/views.done
 	$(call prove,$(LP_PARTITION),$(BUILD)/$(LP_PARTITION)/views/$(PARTITION).v,$(RTL_$(LP_PARTITION)),$(call macro_libs,$(LP_PARTITION)),$(PARTITION),$(DEFINES_$(LP_PARTITION)))
 
 # The derivative's parameters must leave the released tops as they were: synthesize each
-# released top from release 1.3's RTL and compare the netlist byte for byte with the
-# build's. RELEASED_OVERRIDE names files laid over that RTL, for the check's bad case.
+# released top from release 1.3's RTL with the register crossing's repair laid over it,
+# and compare the netlist byte for byte with the build's. RELEASED_OVERRIDE names files
+# laid over that RTL, for the check's bad case.
 RELEASED_COMMIT := 9446417
+RELEASED_CARRIED := rtl/lta_reg_crossing.v rtl/lta_reset_flag.v rtl/lta_top.v
 RELEASED_DIR := $(BUILD)/released
 RELEASED_TOPS := $(TOP) $(GRADE_TOP) $(LP_TOP)
 RELEASED_OVERRIDE ?=
@@ -380,12 +411,13 @@ RELEASED_OVERRIDE ?=
 check-released-netlists: $(foreach level,$(RELEASED_TOPS),$(BUILD)/$(level)/1_synth.v)
 	rm -rf $(RELEASED_DIR) && mkdir -p $(RELEASED_DIR)/src
 	git archive $(RELEASED_COMMIT) rtl | tar -x -C $(RELEASED_DIR)/src
+	cp $(RELEASED_CARRIED) $(RELEASED_DIR)/src/rtl/
 	$(if $(RELEASED_OVERRIDE),cp $(RELEASED_OVERRIDE) $(RELEASED_DIR)/src/rtl/)
 	$(foreach level,$(RELEASED_TOPS),$(call synthesize,released/$(level),$(addprefix $(RELEASED_DIR)/src/,$(RTL_$(level))),constraints/$(level).func.sdc,$(MACRO_LIBS_$(level)),$(call macro_lefs,$(level)),,$(RESETS_$(level)),$(call module_of,$(level)),$(DEFINES_$(level)))$(newline))
 	@status=0; for level in $(RELEASED_TOPS); do \
 	    if cmp -s $(RELEASED_DIR)/$$level/1_synth.v $(BUILD)/$$level/1_synth.v; then \
-	        echo "check-released-netlists: $$level netlist equals release 1.3's"; \
-	    else echo "check-released-netlists: $$level netlist differs from release 1.3's: FAIL"; status=1; fi; \
+	        echo "check-released-netlists: $$level netlist equals release 1.3's with the crossing's repair"; \
+	    else echo "check-released-netlists: $$level netlist differs from release 1.3's with the crossing's repair: FAIL"; status=1; fi; \
 	done; exit $$status
 
 # The comparison, then its bad case, whose merge takes another lane encoder

@@ -110,9 +110,9 @@ $$(ECO_TOP_DIR_$(1))/6_final.gds: $(BUILD)/$(TOP)/6_final.gds $$(ECO_DIR_$(1))/6
 
 # Sign-off of the revision at both levels
 signoff-$(PARTITION)_eco$(1): $$(ECO_DIR_$(1))/views/views.done $$(ECO_SYNTH_$(1))/1_synth.v
-	signoff run signoff/$(PARTITION)_eco$(1).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(PARTITION)_eco$(1).toml $$(or $$(SIGNOFF_FLAGS_$(PARTITION)_eco$(1)),$$(SIGNOFF_FLAGS))
 signoff-$(TOP)_eco$(1): $$(ECO_TOP_DIR_$(1))/6_final.gds signoff-$(PARTITION)_eco$(1)
-	signoff run signoff/$(TOP)_eco$(1).toml $(SIGNOFF_FLAGS)
+	signoff run signoff/$(TOP)_eco$(1).toml $$(or $$(SIGNOFF_FLAGS_$(TOP)_eco$(1)),$$(SIGNOFF_FLAGS))
 endef
 
 # The lock rule and the premature flags change the routed base with new cells, fill it

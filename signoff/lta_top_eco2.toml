@@ -75,6 +75,12 @@ reason = "the core reset pin clears the core synchronizer, which releases it on 
 
 [[crossing]]
 scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_crossing.u_core_reset_flag.meta_n", "u_crossing.u_core_reset_flag.sync_n"]
+reason = "the core reset pin clears the register side's flag synchronizer, which holds off reg_ack from the pin's fall and releases on clk_reg"
+
+[[crossing]]
+scheme = "reset"
 from = ["rst_reg_n"]
 to = ["u_reg_reset.meta_n", "u_reg_reset.sync_n"]
 reason = "the register-port reset pin clears the register synchronizer, which releases it on clk_reg"
@@ -82,8 +88,8 @@ reason = "the register-port reset pin clears the register synchronizer, which re
 # Register-port handshake: request into clk_core, acknowledge flag back into clk_reg
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_crossing.request_q", "u_crossing.served_flag"]
-reason = "four-phase handshake: each level is held until the other side answers"
+from = ["u_crossing.request_q", "u_crossing.served_flag", "u_crossing.busy_q"]
+reason = "four-phase handshake: each level is held until the other side answers, and the busy flag is read only after a withdrawn request has had time to clear it"
 
 # Each domain learns the other's reset through a synchronizer
 [[crossing]]

@@ -229,7 +229,8 @@ proc eco_read_module {file module} {
 
 # Build a module's cells in the block. Port bits bound to "clock" are left open and
 # returned, to be joined to a leaf once the cells are placed, and flops become the scan
-# flop of their size and Vt.
+# flop of their size and Vt. Flops with an asynchronous clear have no scan twin and stay
+# as they are, as do the first stages of synchronizers.
 proc eco_splice {module_data bindings prefix {flop_prefix ""}} {
     if {$flop_prefix eq ""} {
         set flop_prefix $prefix
@@ -262,9 +263,11 @@ proc eco_splice {module_data bindings prefix {flop_prefix ""}} {
     foreach cell $cells {
         lassign $cell master_name name connections
         set inst_name [eco_escape "$prefix$name"]
-        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt]} {
-            set master_name SDFHx${size}_ASAP7_75t_$vt
+        if {[regexp {^DFF} $master_name]} {
             set inst_name [eco_escape "$flop_prefix$name"]
+        }
+        if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master_name -> size vt] && ![regexp {\.meta\$} $name]} {
+            set master_name SDFHx${size}_ASAP7_75t_$vt
         }
         set master [$::eco_db findMaster $master_name]
         if {$master eq "NULL"} {

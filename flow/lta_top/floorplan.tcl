@@ -2,8 +2,8 @@
 
 source flow/$::env(BLOCK)/setup.tcl
 
-# Read the synthesized netlist
-read_verilog $build/1_synth.v
+# Read the netlist of release 1.4's RTL. The finish repairs its register crossing by an ECO.
+read_verilog $build/base/1_synth.v
 link_design $block
 read_constraints func
 

@@ -26,9 +26,14 @@ set spare_leaves [eco_clock_leaves clk_core]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -start_incremental
+
+# Repair the register crossing, whose cells join the spares' routing
+source flow/common/crossing_eco.tcl
+
+# Add the spares
 source flow/common/spares.tcl
 set eco_new_insts [lsearch -all -inline -glob [lmap inst $spare_insts { expr {[string match *_flop_* [$inst getName]] ? $inst : ""} }] ?*]
-eco_stitch $build/scan_chains_placed.txt $build/scan_chains.txt
+eco_stitch $build/scan_chains_crossing.txt $build/scan_chains.txt
 
 # Legalize the spares alone, and route their nets
 set locked {}
