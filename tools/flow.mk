@@ -77,3 +77,39 @@ define prove
 	    if [ $$status -ne 0 ]; then echo "equivalence: $(1) not proved (exit $$status)"; exit 1; fi
 	echo "equivalence: $(1) proved"
 endef
+
+# Prove a top's netlist equal to its RTL read with the given defines, with the partition and
+# the SRAMs compared at their pins, in FOLDER under the build folder:
+# $(call prove_top,FOLDER,MODULE,NETLIST,RTL,MACRO_LIBS,BLACKBOXES,CLOCKS[,DEFINES])
+# The checker takes several clocks only with its control rule off, so this proof does not
+# look for glitches on clocks and resets and does not judge the clock crossings. A pass also
+# needs every compare point of the RTL compared and none left open.
+STRIP_SCAN_PORT := !done && $$0 ~ "^module " top "[ (]" { collecting = 1 } \
+    collecting { head = head $$0 "\n"; if ($$0 ~ /\);/) { gsub(/scan_out[ \t]*,[ \t\n]*/, "", head); \
+    gsub(/,[ \t\n]*scan_out[ \t\n]*\);/, ");", head); printf "%s", head; collecting = 0; done = 1 }; next } \
+    /^[ \t]*output .*[ ]scan_out;/ { sub(/output/, "wire") } { print }
+PROVE_TOP_DIR = $(realpath $(BUILD))/$(1)
+define prove_top
+	@test -f $(3) || { echo "equivalence: no netlist $(3): FAIL"; exit 1; }
+	rm -rf $(PROVE_TOP_DIR) && mkdir -p $(PROVE_TOP_DIR)/in
+	@echo "equivalence: $(notdir $(1)) netlist $(3) against the RTL of $(2), boxes $(6) and the SRAMs"
+	$(SYNTH_TOOL) ref --top $(2) $(foreach define,$(8),-D $(define)) $(foreach lib,$(SLOW_LIBS) $(5),--lib $(lib)) \
+	    $(foreach box,$(6),--blackbox $(box)) --remove-port scan_out --findings $(PROVE_TOP_DIR)/in/findings.txt \
+	    -o $(PROVE_TOP_DIR)/in/reference.v $(4) > $(PROVE_TOP_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(PROVE_TOP_DIR)/reference.log; exit 1; }
+	awk -v top=$(2) '$(STRIP_SCAN_PORT)' $(3) > $(PROVE_TOP_DIR)/in/netlist.v
+	@if sed -n '/^module $(2)[ (]/,/);/p' $(PROVE_TOP_DIR)/in/netlist.v | grep -qw scan_out; then \
+	    echo "equivalence: the scan outputs of $(3) were not taken off: FAIL"; exit 1; fi
+	printf '%s\n' \
+	    "input_paths:" "  - ['in/reference.v', 'in/reference.v.boxes']" "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(2)'" "verilog_design2_top: '$(2)'" \
+	    "liberty_files: $(call yaml_list,$(SLOW_LIBS) $(5))" \
+	    "mode: replace" "golden_x: free" "coarse_cells: true" \
+	    "clock: $(call yaml_list,$(7))" "control_rule: off" "constants: {scan_en: 0}" \
+	    "ignored_cells: $(call yaml_list,$(foreach vt,R L SL,TAPCELL_ASAP7_75t_$(vt)))" \
+	    "report_json: report.json" "log_file: equivalence.log" \
+	    "threads: $(THREADS)" "budget_wall_s: 1800" > $(PROVE_TOP_DIR)/job.yaml
+	@cd $(PROVE_TOP_DIR) && timeout 2400 $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; status=$$?; \
+	    python3 -B $(CURDIR)/tools/equivalence_summary.py --name $(notdir $(1)) --status $$status --report report.json \
+	        --log equivalence.log --reference in/reference.v --netlist in/netlist.v
+endef
