@@ -40,6 +40,7 @@ endef
 # RTL of each level, as its design file lists it
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 design_defines = $(shell python3 -c 'import json, sys; print(" ".join(f"{k}={v}" for k, v in json.load(open(sys.argv[1])).get("defines", {}).items()))' designs/$(1).json)
+design_clocks = $(shell python3 -c 'import json, sys; print(" ".join(clock["port"] for clock in json.load(open(sys.argv[1]))["clocks"]))' designs/$(1).json)
 RTL_lta_quad := $(call design_files,lta_quad)
 RTL_lta_top := $(call design_files,lta_top)
 RTL_$(GRADE_PARTITION) := $(call design_files,$(GRADE_PARTITION))
@@ -87,11 +88,13 @@ BLACKBOXES_lta_top = $(if $(QUAD_BLACKBOX),$(PARTITION))
 MACRO_LIBS_lta_quad = $(call macro_libs,lta_quad)
 MACRO_LIBS_lta_top = $(call macro_libs,lta_top) $(if $(QUAD_BLACKBOX),,$(QUAD_VIEWS)/$(PARTITION)_slow.lib)
 GRADE_QUAD_VIEWS := $(BUILD)/$(GRADE_PARTITION)/views
+BLACKBOXES_$(GRADE_TOP) = $(BLACKBOXES_lta_top)
 MACRO_LIBS_$(GRADE_PARTITION) = $(MACRO_LIBS_lta_quad)
-MACRO_LIBS_$(GRADE_TOP) = $(call macro_libs,lta_top) $(GRADE_QUAD_VIEWS)/$(PARTITION)_slow.lib
+MACRO_LIBS_$(GRADE_TOP) = $(call macro_libs,lta_top) $(if $(QUAD_BLACKBOX),,$(GRADE_QUAD_VIEWS)/$(PARTITION)_slow.lib)
 LP_QUAD_VIEWS := $(BUILD)/$(LP_PARTITION)/views
+BLACKBOXES_$(LP_TOP) = $(BLACKBOXES_lta_top)
 MACRO_LIBS_$(LP_PARTITION) = $(MACRO_LIBS_lta_quad)
-MACRO_LIBS_$(LP_TOP) = $(call macro_libs,lta_top) $(LP_QUAD_VIEWS)/$(PARTITION)_slow.lib
+MACRO_LIBS_$(LP_TOP) = $(call macro_libs,lta_top) $(if $(QUAD_BLACKBOX),,$(LP_QUAD_VIEWS)/$(PARTITION)_slow.lib)
 BLACKBOXES_$(KR4_TOP) = $(BLACKBOXES_lta_top)
 MACRO_LIBS_$(KR4_TOP) = $(MACRO_LIBS_lta_top)
 
@@ -397,6 +400,37 @@ signoff-checks-$(GRADE): views-$(GRADE_PARTITION) views-$(GRADE_TOP)
 .PHONY: prove-lp
 prove-lp: $(BUILD)/$(LP_PARTITION)/views/views.done
 	$(call prove,$(LP_PARTITION),$(BUILD)/$(LP_PARTITION)/views/$(PARTITION).v,$(RTL_$(LP_PARTITION)),$(call macro_libs,$(LP_PARTITION)),$(PARTITION),$(DEFINES_$(LP_PARTITION)))
+
+# Prove each top's netlist equal to its RTL, with the partition and the SRAMs compared at
+# their pins. PROVE_NETLIST names the netlists, with {top} for the top's folder and {module}
+# for its module, and PROVE_NETLIST_<top> overrides it for one top, so that
+# PROVE_NETLIST='$(BUILD)/{top}/1_synth.v' proves the synthesized netlists.
+PROVE_TOPS := $(TOP) $(GRADE_TOP) $(LP_TOP) $(KR4_TOP)
+PROVE_NETLIST ?= $(BUILD)/{top}/views/{module}.v
+PROVE_WORK ?= prove
+prove_netlist = $(or $(PROVE_NETLIST_$(1)),$(subst {module},$(call module_of,$(1)),$(subst {top},$(1),$(PROVE_NETLIST))))
+.PHONY: prove-tops $(addprefix prove-top-,$(PROVE_TOPS))
+prove-tops: $(addprefix prove-top-,$(PROVE_TOPS))
+	@echo "prove-tops: every top's netlist equals its RTL"
+$(addprefix prove-top-,$(PROVE_TOPS)): prove-top-%: | $(BUILD)
+	$(call prove_top,$(PROVE_WORK)/$*,$(call module_of,$*),$(call prove_netlist,$*),$(RTL_$*),$(call macro_libs,$*),$(PARTITION),$(call design_clocks,$*),$(DEFINES_$*))
+
+$(BUILD):
+	mkdir -p $@
+
+# Each top's proof must fail on its netlist with the first AND2 gate in the fan-in of
+# u_merge.dropped_total_q[1] made an OR2. Sign-off's RTL check settles that bit and the
+# next by random cycles alone.
+PROVE_SELFTEST_WORK := prove_selftest
+PROVE_BAD_REGISTER := u_merge.dropped_total_q[1]
+.PHONY: prove-tops-selftest
+prove-tops-selftest: | $(BUILD)
+	mkdir -p $(BUILD)/$(PROVE_SELFTEST_WORK)
+	$(foreach top,$(PROVE_TOPS),python3 -B scripts/change_gate.py --netlist $(call prove_netlist,$(top)) \
+	    --register '$(PROVE_BAD_REGISTER)' --from AND2 --to OR2 --out $(BUILD)/$(PROVE_SELFTEST_WORK)/$(top).v$(newline))
+	$(foreach top,$(PROVE_TOPS),$(call expect_failure,prove_$(top),$(top) netlist differs from the RTL at reg_rdata,prove-top-$(top) \
+	    PROVE_NETLIST_$(top)=$(BUILD)/$(PROVE_SELFTEST_WORK)/$(top).v PROVE_WORK=$(PROVE_SELFTEST_WORK))$(newline))
+	@echo "prove-tops-selftest: PASS, every top's proof failed on its changed adder"
 
 # The derivative's parameters must leave the released tops as they were: synthesize each
 # released top from release 1.3's RTL with the register crossing's repair laid over it,
