@@ -423,14 +423,15 @@ $(BUILD):
 # next by random cycles alone.
 PROVE_SELFTEST_WORK := prove_selftest
 PROVE_BAD_REGISTER := u_merge.dropped_total_q[1]
-.PHONY: prove-tops-selftest
-prove-tops-selftest: | $(BUILD)
-	mkdir -p $(BUILD)/$(PROVE_SELFTEST_WORK)
-	$(foreach top,$(PROVE_TOPS),python3 -B scripts/change_gate.py --netlist $(call prove_netlist,$(top)) \
-	    --register '$(PROVE_BAD_REGISTER)' --from AND2 --to OR2 --out $(BUILD)/$(PROVE_SELFTEST_WORK)/$(top).v$(newline))
-	$(foreach top,$(PROVE_TOPS),$(call expect_failure,prove_$(top),$(top) netlist differs from the RTL at reg_rdata,prove-top-$(top) \
-	    PROVE_NETLIST_$(top)=$(BUILD)/$(PROVE_SELFTEST_WORK)/$(top).v PROVE_WORK=$(PROVE_SELFTEST_WORK))$(newline))
+.PHONY: prove-tops-selftest $(addprefix prove-selftest-,$(PROVE_TOPS))
+prove-tops-selftest: $(addprefix prove-selftest-,$(PROVE_TOPS))
 	@echo "prove-tops-selftest: PASS, every top's proof failed on its changed adder"
+$(addprefix prove-selftest-,$(PROVE_TOPS)): prove-selftest-%: | $(BUILD)
+	mkdir -p $(BUILD)/$(PROVE_SELFTEST_WORK)
+	python3 -B scripts/change_gate.py --netlist $(call prove_netlist,$*) --register '$(PROVE_BAD_REGISTER)' \
+	    --from AND2 --to OR2 --out $(BUILD)/$(PROVE_SELFTEST_WORK)/$*.v
+	$(call expect_failure,prove_$*,$* netlist differs from the RTL at reg_rdata,prove-top-$* \
+	    PROVE_NETLIST_$*=$(BUILD)/$(PROVE_SELFTEST_WORK)/$*.v PROVE_WORK=$(PROVE_SELFTEST_WORK))
 
 # The derivative's parameters must leave the released tops as they were: synthesize each
 # released top from release 1.3's RTL with the register crossing's repair laid over it,
