@@ -266,6 +266,7 @@ ci:
 	signoff run signoff/$(TOP).toml --early $(BUILD)/$(TOP)/1_synth.v -j $(THREADS) --out $(CI_OUT)/$(TOP).early
 	$(MAKE) --no-print-directory synth-$(KR4_TOP) QUAD_BLACKBOX=1
 	signoff run signoff/$(KR4_TOP).toml --early $(BUILD)/$(KR4_TOP)/1_synth.v -j $(THREADS) --out $(CI_OUT)/$(KR4_TOP).early
+	$(MAKE) --no-print-directory prove-top-$(TOP) prove-top-$(KR4_TOP) PROVE_NETLIST='$(BUILD)/{top}/1_synth.v'
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(PARTITION) STAGE=place
 	$(MAKE) --no-print-directory check-reset check-selftest
 	@echo "ci: every step passed"
@@ -353,6 +354,7 @@ signoff-checks: views-$(PARTITION) views-$(TOP)
 	$(MAKE) --no-print-directory check-floorplan BLOCK=$(TOP) STAGE=route
 	$(MAKE) --no-print-directory check-slvt check-clock check-flat check-scan check-views
 	$(MAKE) --no-print-directory check-reset RESET_NETLISTS="$(FINAL_NETLISTS)"
+	$(MAKE) --no-print-directory prove-top-$(TOP) prove-selftest-$(TOP)
 	$(if $(wildcard eco/eco.mk),$(foreach n,1 2 3,$(MAKE) --no-print-directory eco-check-scan-$(n) eco-check-clock-$(n) eco-check-views-$(n) &&) true)
 	$(MAKE) --no-print-directory check-selftest
 	@echo "signoff-checks: every target check passed, but those listed open in signoff/pending"
@@ -388,6 +390,7 @@ define variant_checks
 	    VIEWS_BLOCK='$(PARTITION)=$(BUILD)/$(PARTITION)_$(1)/views/$(PARTITION)_{corner}.lib'
 	$(MAKE) --no-print-directory check-reset RESET_RTL="$(call variant_reset_rtl,$(1))" RESET_NETLISTS="$(call variant_netlists,$(1))" \
 	    CHECKS=$(call variant_checks_dir,$(1))
+	$(MAKE) --no-print-directory prove-top-$(TOP)_$(1) prove-selftest-$(TOP)_$(1)
 endef
 
 .PHONY: signoff-checks-$(GRADE)
@@ -486,6 +489,7 @@ signoff-checks-kr4: views-$(PARTITION) views-$(KR4_TOP)
 	$(MAKE) --no-print-directory check-reset TOP_MODULE=$(KR4_TOP) CHECK_TB_DEFINES=LTA_TB_KR4 CHECKS=$(KR4_CHECKS) \
 	    RESET_RTL="$(RTL_$(KR4_TOP)) tb/models/ICGx1_ASAP7_75t_R.v" RESET_NETLISTS="$(kr4_netlists)"
 	$(MAKE) --no-print-directory check-released CHECKS=$(KR4_CHECKS)
+	$(MAKE) --no-print-directory prove-top-$(KR4_TOP) prove-selftest-$(KR4_TOP)
 	@echo "signoff-checks-kr4: every target check of the four-lane derivative passed, but those listed open in signoff/pending"
 
 # Sign-off of every level, and of each late change where its rules are present, then of
