@@ -65,12 +65,22 @@ the derivative's runs (``runs/k0_k3_four_lane.rst``) and R12 its release run.
    * - R4
      - The core raises the register acknowledge, ``clk_reg`` samples it, and
        ``rst_core_n`` falls 1 ns later. The read-data register clears, and
-       the register side completes the read with zero.
+       the register side completes the read with zero. In the same window a
+       write that the core served just before its internal reset is cleared
+       by the reset and still acknowledged, and an acknowledge already in the
+       synchronizer rises while ``rst_core_n`` is low.
      - serious
      - The crossing's acknowledge flag and read-data register are reset only
-       by the register-port reset, synchronized into ``clk_core``.
-     - ``test=core_reset``, the core reset at each cycle offset of a read and
-       a write (passes)
+       by the register-port reset. The register side follows ``rst_core_n``
+       through its own synchronizer with asynchronous clear, raises no
+       ``reg_ack`` from the pin's fall, withdraws a request that it has not
+       acknowledged and raises it again once the core is out of reset and a
+       busy flag from the core side shows the request fallen and the flag
+       clear. The request is then served against the reset values.
+     - ``test=core_reset_sweep``, the core reset at every core cycle of
+       writes, reads and a history record's two reads, with no ``reg_ack``
+       while the core is in reset, and ``test=core_reset`` (both pass, on the
+       RTL and in sign-off's gate-level runs)
    * - R5
      - During a core reset with ``lane_valid`` low and no register write, a
        flop behind a closed clock gate gets no edge and keeps its shifted or

@@ -321,9 +321,10 @@ partition's GDS and views change, so for a revision you replace the
 The revision adds the lock-acquired bits to each partition's ``STATUS``
 register (bits 27:24, one per local lane). A bit is set when its lane gains
 lock, stays set until software writes a one to it, and reads 0 after reset. A
-write of one in the cycle of a new lock leaves the bit set. Software that
-reads ``STATUS`` and writes back what it read sees every lock that a lane
-gained since the last read, also one that was lost again. The top passes
+write of one in the cycle of a new lock leaves the bit set. The bits are
+write-one-to-clear, so software that reads ``STATUS`` and writes back what it
+read keeps a lock gained between the read and the write when the lane's bit
+read 0, and clears it with the bit when the bit read 1. The top passes
 write-data and read-data bits 27:24 to and from each partition unchanged, so
 the revision needs no change at the top's layout. Its timing adds one
 exception, given in the weaknesses below.

@@ -33,7 +33,9 @@ both edges of a reset on a clock edge. The internal core reset is therefore
 asserted from the second ``clk_core`` edge after ``rst_core_n`` falls and
 released at the fourth edge after it rises (one edge more if the pin moves
 inside the synchronizer's setup window). The register-port reset behaves
-alike on ``clk_reg``.
+alike on ``clk_reg``. ``rst_core_n`` also feeds a two-flop synchronizer with
+asynchronous clear on ``clk_reg``, which holds off ``reg_ack`` from the moment
+the pin falls.
 
 Minimum reset lengths:
 
@@ -60,21 +62,34 @@ What each reset does alone:
 ``rst_core_n``
    Clears every lane (lock, fields, counters, history pointer and record
    count), both pair checkers of each partition, every register in the
-   partitions and the top's core registers, the timestamp, the lane stages,
-   the event queues and the capture FIFO (its contents are lost). While the
-   core is in reset ``evt_valid`` is low and lane words are ignored. The
-   register-port crossing is not cleared: its core-side flops are reset only
-   by ``rst_reg_n``. A register request that is in flight when the core reset
-   begins, or that arrives during it, is not acknowledged during the reset. It
-   is served after the reset ends, against the registers' reset values.
+   partitions but the history holding registers, the top's core registers,
+   the timestamp, the lane stages, the event queues and the capture FIFO (its
+   contents are lost). A core reset leaves the holding register undefined
+   until the next ``HIST_LO`` read. While the core is in reset ``evt_valid``
+   is low and lane words are ignored. The register-port crossing is not
+   cleared: its core-side flops are reset only by ``rst_reg_n``.
+
+   A register request that is in flight when ``rst_core_n`` falls
+   (``reg_req`` high and ``reg_ack`` not yet high), or that is raised while
+   the pin is low, is not acknowledged during the reset. It is served after
+   the reset ends, against the registers' reset values, also when the core
+   served it once before its internal reset began, and ``reg_ack`` rises at
+   most 8 ``clk_reg`` cycles after ``rst_core_n`` rises (one more if the pin
+   moves inside a synchronizer's setup window). A write is therefore
+   applied after the reset, a read returns the reset value, and a ``HIST_LO``
+   read loads the holding register after the reset. A request whose
+   ``reg_ack`` rose before ``rst_core_n`` fell stays acknowledged until
+   ``reg_req`` falls and is not served again, so the reset clears what it
+   wrote.
 
 ``rst_reg_n``
    Clears the register-port side of the crossing, and, through a synchronizer
    into ``clk_core``, the crossing's core-side request synchronizer,
    acknowledge flag and read-data register. ``reg_ack`` is low during the
    reset and while the core side is still clearing. Core state is untouched.
-   A request that was in flight is abandoned: a write may or may not have
-   been applied, and the requester must drop ``reg_req`` and retry. No new
+   A request that was in flight is abandoned: a write, or the side effect of
+   a ``HIST_LO`` or ``TIME_LO`` read, may or may not have taken place, and
+   the requester must drop ``reg_req`` and retry. No new
    request may be raised until ``rst_reg_n`` has been high for 4 ``clk_reg``
    cycles.
 
@@ -250,10 +265,11 @@ Marker search and lock
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The window of a valid word is that word above the previous valid word
-(128 bits). The marker is found at offset ``k`` (0 to 31) when window bits
-``2k+63 : 2k`` equal the marker. With ``OFFSETS_PER_CYCLE`` = ``P`` the
-offsets are tested in ``32 / P`` groups of ``P`` (group ``g`` holds offsets
-``gP`` to ``gP+P-1``), one group per valid word.
+(128 bits). After a core reset the previous word counts as zero. The marker
+is found at offset ``k`` (0 to 31) when window bits ``2k+63 : 2k`` equal the
+marker. With ``OFFSETS_PER_CYCLE`` = ``P`` the offsets are tested in
+``32 / P`` groups of ``P`` (group ``g`` holds offsets ``gP`` to ``gP+P-1``),
+one group per valid word.
 
 The lock rule counts markers and misses on valid words only:
 
@@ -262,10 +278,11 @@ The lock rule counts markers and misses on valid words only:
 * Confirming: 16 valid words after the last marker, the candidate is tested
   again. A match adds one to the count, and at a count of 2 the lane locks at
   ``k``. No match clears the candidate, and the search resumes in the same
-  group.
+  group. The search resumes with the next valid word.
 * Locked: 16 valid words after each expected marker the lock offset is
   tested. A match clears the miss count. A miss adds one, and at 3 misses in
-  a row the lane drops lock and starts searching in the same group.
+  a row the lane drops lock and starts searching in the same group. The
+  search resumes with the next valid word.
 * The search moves to the next group (after the last, back to group 0) when
   16 valid words have passed in the searching state without a match in the
   current group. It never moves while a candidate is confirmed or the lane
@@ -321,7 +338,8 @@ the lane writes one record into its history SRAM:
      - The lane's status field bits 7:0 that ended the step (the last
        accepted status when the step ended by loss of lock)
    * - 31:24
-     - The opposite lane's accepted control field bits 7:0 at that time
+     - The opposite lane's accepted control field bits 7:0 after the fields
+       accepted in that cycle
    * - 32
      - 1 when the step ended by loss of lock
    * - 39:33
@@ -354,8 +372,10 @@ with ``coef_status`` not 0. The checker gives these verdicts for lane ``R``:
        without first returning to hold.
    * - timeout
      - An active request is not acknowledged within ``TIMEOUT`` ``clk_core``
-       cycles of being accepted. Raised once per request. ``TIMEOUT`` = 0
-       turns the check off.
+       cycles of being accepted. Raised once per request. A request takes the
+       ``TIMEOUT`` value of the cycle in which it starts, and a request that
+       starts while ``TIMEOUT`` is 0 is not timed. A later write, also of 0,
+       does not change the timeout of a waiting request.
 
 A request that changes from one active value to another before it is
 acknowledged is not judged in the base design. The B stepping flags it as a
@@ -407,14 +427,15 @@ timestamp, and the event stream carries one 128-bit record per event:
    * - 15:8
      - Accepted status field bits 7:0 after this word
    * - 20:16
-     - Lock offset (the candidate while not locked)
+     - Lock offset (the candidate while not locked, and the last candidate
+       or lock offset while there is none)
    * - 21
      - Locked after this word
    * - 22
      - Lock changed (acquired or dropped) at this word
    * - 23
-     - A field changed at this word (control or status accepted with a new
-       value)
+     - A field changed at this word (control or status accepted with new
+       bits 7:0)
    * - 24
      - Control field parity error
    * - 25
@@ -461,6 +482,13 @@ different lanes that are raised in the same cycle or close together may leave
 in any order, so sort them by timestamp and lane when the order matters. The
 merge takes one event a cycle from the lane queues in round-robin order.
 
+With the lane queues and the FIFO empty and ``evt_ready`` high, the record of
+a lane word that is at the ``lane_`` ports in cycle ``n`` is at ``evt_data``
+in cycle ``n + 16``. While the FIFO has room, the merge serves every lane
+whose queue holds an event at least once in 16 cycles, so an event waits at
+most 15 cycles at the head of its queue, and at most 63 cycles behind three
+earlier events of its lane.
+
 Each lane has a queue of four events. An event that finds its queue full is
 dropped, counted in ``DROP_COUNT``, and sets the lane's bit in ``OVERFLOW``.
 The next event of that lane that enters its queue carries bit 36 set, so a
@@ -469,8 +497,8 @@ run of drops is always flagged once. Events of lanes disabled in
 
 The capture FIFO holds 512 records. It drains one record per cycle while
 ``evt_ready`` is high and it holds records, whatever the pattern of
-``evt_ready``. ``evt_data`` is held while ``evt_valid`` is high and
-``evt_ready`` is low. With ``evt_ready`` low the FIFO fills, then the lane
+``evt_ready``. ``evt_valid`` and ``evt_data`` are held until the record is
+taken. With ``evt_ready`` low the FIFO fills, then the lane
 queues, and then events are dropped.
 
 Register port
@@ -481,12 +509,17 @@ A transfer is a four-phase handshake on ``clk_reg``. The requester raises
 and holds them until ``reg_ack`` is high. The block raises ``reg_ack`` when
 the transfer is done, with ``reg_rdata`` valid for a read. The requester then
 drops ``reg_req``, and the block drops ``reg_ack``. A new request may be
-raised once ``reg_ack`` is low. ``reg_rdata`` is 0 for a write. A transfer
-takes from 8 to about 14 ``clk_reg`` cycles, plus the wait for a core reset
-to end.
+raised once ``reg_ack`` is low. ``reg_rdata`` is 0 for a write.
+
+Outside a core reset, ``reg_ack`` rises at most 5 ``clk_reg`` cycles after
+``reg_req`` rises, and falls 4 cycles after ``reg_req`` falls. A requester
+that drops ``reg_req`` at the first edge that sees ``reg_ack`` therefore sees
+``reg_ack`` fall at most 10 cycles after it raised ``reg_req``. A request
+that a core reset meets waits as given for ``rst_core_n``.
 
 Writes to read-only registers and to unused addresses are acknowledged and
-do nothing. Reads of unused addresses return 0.
+do nothing. Reads of unused addresses return 0. Bits that the tables do not
+name read 0 and ignore writes.
 
 Address map
 ~~~~~~~~~~~
@@ -538,7 +571,8 @@ Top registers (``reg_addr[15:12]`` = 0):
      - ``EVENT_ENABLE``
      - RW
      - 0xFFFF
-     - Bit ``L`` enables events of top lane ``L``
+     - Bit ``L`` enables events of top lane ``L``. It acts as an event
+       enters its lane queue, and events already queued still leave.
 
 Partition registers (local address):
 
@@ -561,13 +595,16 @@ Partition registers (local address):
      - ``TIMEOUT``
      - RW
      - 0
-     - Bits 23:0: request timeout in ``clk_core`` cycles, 0 turns it off
+     - Bits 23:0: request timeout in ``clk_core`` cycles, 0 turns it off. A
+       write applies to requests that start after it. A waiting request keeps
+       the timeout it was loaded with, also after a write of 0.
    * - 0x010 + 0x10 ``l``
      - ``LANE_STATE``
      - RO
      - 0
-     - Local lane ``l``: 4:0 lock offset, 5 locked, 15:8 accepted control
-       bits 7:0, 23:16 accepted status bits 7:0
+     - Local lane ``l``: 4:0 lock offset (the candidate while not locked,
+       and the last candidate or lock offset while there is none), 5 locked,
+       15:8 accepted control bits 7:0, 23:16 accepted status bits 7:0
    * - 0x011 + 0x10 ``l``
      - ``WORD_COUNT``
      - RO
@@ -577,7 +614,8 @@ Partition registers (local address):
      - ``STEP_ERRORS``
      - RO
      - 0
-     - Bits 15:0: pattern errors in lane ``l``'s open tap step
+     - Bits 15:0: pattern errors in lane ``l``'s open tap step, 0 while no
+       step is open
    * - 0x013 + 0x10 ``l``
      - ``HIST_PTR``
      - RO
@@ -596,11 +634,11 @@ Partition registers (local address):
      - Bits 63:32 of the holding register. The entry bits of this address
        are not used.
 
-A ``STATUS`` bit that is set in the same cycle as a write of one to it stays
-set. A history read that meets a record write of the same lane waits one
-cycle, and a record write between the two reads of a record does not change
-what the high-word read returns, so a record is never read torn. Read a
-record low word first.
+A ``STATUS`` or ``OVERFLOW`` bit that is set in the same cycle as a write of
+one to it stays set. A history read that meets a record write of the same
+lane waits one cycle, and a record write between the two reads of a record
+does not change what the high-word read returns, so a record is never read
+torn. Read a record low word first.
 
 Resources that two requests can meet on
 ---------------------------------------
@@ -618,8 +656,8 @@ Resources that two requests can meet on
    * - Holding register
      - High-word read after a record write to that entry
      - Returns the record that the low-word read loaded.
-   * - ``STATUS`` bit
-     - Verdict and write of one in one cycle
+   * - ``STATUS`` or ``OVERFLOW`` bit
+     - Verdict or drop, and write of one in one cycle
      - The bit stays set.
    * - Capture FIFO bank
      - Write and read of one bank in one cycle
@@ -630,8 +668,9 @@ Resources that two requests can meet on
      - Each lane's event enters its own queue. The merge takes them in
        round-robin order, and their order in the stream is free.
    * - Register port
-     - A request during a core reset
-     - Served after the reset ends, against reset values.
+     - A request in flight when a core reset begins, or raised during it
+     - Not acknowledged during the reset. Served after the reset ends,
+       against reset values.
    * - Register port
      - A register reset during a request
      - The request is abandoned and must be retried.

@@ -114,7 +114,10 @@ dwell without a match.
 In the worst case the search starts just after the marker's group. It then
 spends one frame on each of the other 32/P - 1 groups, up to one frame waiting
 for the marker in the right group, and one frame for each further marker that
-the lock rule needs. The table gives the bound in frames of 16 valid words.
+the lock rule needs. A marker that begins before the search's first valid word
+is found only in the next frame, so the lane locks by the valid word after
+those frames, counted from the search's first valid word. The table gives the
+bound in frames of 16 valid words and that last valid word.
 
 .. list-table::
    :header-rows: 1
@@ -125,16 +128,16 @@ the lock rule needs. The table gives the bound in frames of 16 valid words.
      - Lock within, late rule (3 markers)
    * - 32
      - 1
-     - 2 frames (32 valid words)
-     - 3 frames (48 valid words)
+     - 2 frames, by the 33rd valid word
+     - 3 frames, by the 49th valid word
    * - 16
      - 2
-     - 3 frames (48 valid words)
-     - 4 frames (64 valid words)
+     - 3 frames, by the 49th valid word
+     - 4 frames, by the 65th valid word
    * - 8
      - 4
-     - 5 frames (80 valid words)
-     - 6 frames (96 valid words)
+     - 5 frames, by the 81st valid word
+     - 6 frames, by the 97th valid word
 
 At 8 offsets per cycle, acquisition is therefore at most three frames longer
 than at 32, or about 65 cycles at the lanes' 74% fill. Throughput stays one
@@ -289,9 +292,9 @@ The top's own logic was planned at about 14,000 cells. It synthesized to
        bank, four buffer slots, an output register, and the valid/ready
        stream
    * - Register crossing
-     - ``lta_reg_crossing``, ``lta_sync``
+     - ``lta_reg_crossing``, ``lta_sync``, ``lta_reset_flag``
      - Four-phase handshake from ``clk_reg`` to ``clk_core`` through
-       synchronizers
+       synchronizers, held off during a core reset
    * - Register decode
      - ``lta_reg_decode``
      - Top registers, and one-cycle requests to a partition's register slice
@@ -356,13 +359,42 @@ on, so flops behind a gate are reset too. All other flops use synchronous
 reset and are scan flops. The partition's ``rst_core_n`` is a synchronous
 reset, driven by a register from the top's core synchronizer.
 
+The register crossing is reset by ``rst_reg_n`` alone, and it answers to the
+core reset on its ``clk_reg`` side. There ``rst_core_n`` clears a two-flop
+synchronizer (``lta_reset_flag``) at once, and from that moment ``reg_ack``
+can't rise. A request that has no ``reg_ack`` when the pin falls, or that is
+raised during the reset, is withdrawn from the core side and held. The core
+may have served it in the cycles before its internal reset began, and the
+reset then clears what the write set or leaves a read's data stale, so the
+request must be served again. The hold is released once the pin's
+synchronizer and the synchronized internal core reset both show the core out
+of reset, and a busy flag from the core side (its synchronized request or its
+acknowledge flag), synchronized into ``clk_reg``, reads low. A withdrawn
+request clears the busy flag within five ``clk_core`` cycles, and the hold
+can't be released until two ``clk_reg`` cycles after the withdrawal, so the
+flag read then is current. The core serves the raised request against the
+reset values. A request whose ``reg_ack`` rose before the pin fell keeps its
+request and flag, so ``reg_ack`` stays high until ``reg_req`` falls and the
+request is not served twice.
+
+The released layouts of the tops are built from release 1.4's RTL, and the
+repair is a functional ECO at each top's finish
+(``flow/common/crossing_eco.tcl``): the repair's cells, synthesized alone from
+``eco/crossing_repair_splice.v``, are placed beside the crossing, clocked from
+its leaves and stitched into its chains, the request register and the
+acknowledge logic are reconnected, and only the touched nets are routed again.
+The flops take the names that the repaired RTL's synthesis gives them, and
+sign-off proves each top's final netlist equal to that synthesis and to the
+RTL.
+
 The minimum reset lengths, and what each reset does alone, are given in the
 Interface page, section *Clocks and resets*. In short, ``rst_core_n`` must be
 low for at least 16 ``clk_core`` cycles, which covers the synchronizer and the
 12 cycles that clear the lane stages, the partition pipeline and the event
 path. ``rst_reg_n`` must be low for at least 4 ``clk_reg`` cycles (40 ns). A
 core reset alone clears all core state and the capture FIFO, but not the
-register crossing, and a register request waits until it ends. A register
+register crossing, and a register request that it meets before ``reg_ack``
+rises is served after it ends. A register
 reset alone clears the crossing and abandons a transfer in flight, and the
 core keeps running.
 
@@ -970,8 +1002,9 @@ Each exception has its reason written beside it in the SDC.
   handshake holds each field until the other side has seen the synchronized
   level.
 * The reset pins reach only the clears of their synchronizers' first two
-  flops; their paths are bounded by one period of their own clock, with no
-  hold check.
+  flops (``rst_core_n`` those of its synchronizer in each domain). Their
+  paths are bounded by one period of the pin's own clock, with no hold
+  check.
 * The lock-acquired revision's top (``lta_top_eco3``) reads one more file
   after the base's functional SDC, ``constraints/lta_top_eco3.func.sdc``: a
   two-cycle setup, with hold kept at the launch edge, from the register
@@ -989,8 +1022,10 @@ Each exception has its reason written beside it in the SDC.
   every edge, the clear that one-cycle timing would give, with scan enable
   low, every other input of the decode and the slice free, and the resets
   free after the first cycle. A cover reaches a clearing write, and the same proof with three
-  periods fails, as it must. The proof reads the RTL; the revision's layouts
-  are proved equal to that RTL by the equivalence proofs.
+  periods fails, as it must. The proof reads the RTL. The revision's
+  partition layout is proved equal to that RTL by ``make eco-prove-3``, and
+  the top's final netlist, which the revision shares with ``lta_top``, by
+  ``make prove-top-lta_top``, each at every compare point.
 
 Late changes
 ------------
@@ -1501,6 +1536,16 @@ The handshake model is run with ``make model``, and its page lists the
 sequences after a missed frame that the handshake run of the bench does not
 drive yet. The *Design review* page lists the findings on this plan and the
 run that covers each.
+
+Each top's final netlist is proved equal to its RTL with the partitions and
+SRAMs compared at their pins (``make prove-tops``, in the target checks of
+each build). Sign-off's own ``rtl`` check settles two compare points of each
+top, bits 1 and 2 of the merge's per-cycle drop total, by random cycles
+alone, and the project's proof covers them with every other point. Its bad
+case turns one gate in that adder into another and must fail
+(``make prove-tops-selftest``). With two clocks the proof runs without the
+checker's control rule, so glitches on clocks and resets are not looked for
+there, and the crossings are judged by sign-off's ``crossings`` check.
 
 Sign-off's mutant check runs the bench on mutated RTL. Three mutants that
 survived an earlier draw are now caught: a stuck history record bit that only

@@ -1,20 +1,21 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-27 15:34:51.736961011 +0000
-+++ b/doc/interface.rst	2026-12-27 15:34:51.739869923 +0000
-@@ -260,19 +260,19 @@
+--- a/doc/interface.rst	2026-12-28 02:19:05.418697721 +0000
++++ b/doc/interface.rst	2026-12-28 02:19:05.422162126 +0000
+@@ -276,11 +276,11 @@
  * Searching: a match in the current group at offset ``k`` (the lowest, if
    several match) makes ``k`` the candidate, with a marker count of 1.
  * Confirming: 16 valid words after the last marker, the candidate is tested
 -  again. A match adds one to the count, and at a count of 2 the lane locks at
 +  again. A match adds one to the count, and at a count of 3 the lane locks at
    ``k``. No match clears the candidate, and the search resumes in the same
-   group.
+   group. The search resumes with the next valid word.
  * Locked: 16 valid words after each expected marker the lock offset is
 -  tested. A match clears the miss count. A miss adds one, and at 3 misses in
 +  tested. A match clears the miss count. A miss adds one, and at 4 misses in
-   a row the lane drops lock and starts searching in the same group.
+   a row the lane drops lock and starts searching in the same group. The
+   search resumes with the next valid word.
  * The search moves to the next group (after the last, back to group 0) when
-   16 valid words have passed in the searching state without a match in the
+@@ -288,8 +288,8 @@
    current group. It never moves while a candidate is confirmed or the lane
    is locked. With ``P`` = 32 there is one group and the search never moves.
  
@@ -26,9 +27,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Once locked, the frame word ``w`` is window bits ``2k+63 : 2k`` of the
  ``w``-th valid word after the marker's window. A frame is used only when
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-27 15:34:51.753028780 +0000
-+++ b/doc/spec.rst	2026-12-27 15:34:51.755933675 +0000
-@@ -139,8 +139,9 @@
+--- a/doc/spec.rst	2026-12-28 02:19:05.418798239 +0000
++++ b/doc/spec.rst	2026-12-28 02:19:05.422260820 +0000
+@@ -142,8 +142,9 @@
  At 8 offsets per cycle, acquisition is therefore at most three frames longer
  than at 32, or about 65 cycles at the lanes' 74% fill. Throughput stays one
  word per lane per cycle at every setting. The marker count and the miss count
@@ -40,7 +41,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  The lock update (stage 3) is the one-cycle lock path. It and the aligner must
  keep at least 10% of the period (89 ps) of setup slack at placement, because
-@@ -1001,7 +1002,7 @@
+@@ -1034,7 +1035,7 @@
  existing clock leaves and scan chains. Each change has an RTL patch in
  ``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
  the changed layout against the patched RTL, and its own sign-off run at both
@@ -50,8 +51,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  .. list-table::
     :header-rows: 1
 diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
---- a/rtl/lta_lock_rule.v	2026-12-27 15:34:51.768555808 +0000
-+++ b/rtl/lta_lock_rule.v	2026-12-27 15:34:51.771248606 +0000
+--- a/rtl/lta_lock_rule.v	2026-12-28 02:19:05.418969189 +0000
++++ b/rtl/lta_lock_rule.v	2026-12-28 02:19:05.422411883 +0000
 @@ -6,8 +6,8 @@
      output wire       last_miss
  );
@@ -64,8 +65,8 @@ diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
      localparam [1:0] LAST_MARKER = MARKERS_TO_LOCK - 1;
      localparam [1:0] LAST_MISS = MISSES_TO_DROP - 1;
 diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
---- a/tb/lane_search_tb.sv	2026-12-27 15:34:51.784178300 +0000
-+++ b/tb/lane_search_tb.sv	2026-12-27 15:34:51.787302514 +0000
+--- a/tb/lane_search_tb.sv	2026-12-28 02:19:05.419098541 +0000
++++ b/tb/lane_search_tb.sv	2026-12-28 02:19:05.422527670 +0000
 @@ -234,8 +234,8 @@
  
      // Read the plusargs
@@ -78,11 +79,11 @@ diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
      void'($value$plusargs("lock_markers=%d", lock_markers));
      void'($value$plusargs("drop_misses=%d", drop_misses));
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv	2026-12-27 15:34:51.801773859 +0000
-+++ b/tb/lta_top_tb.sv	2026-12-27 15:34:51.805498319 +0000
-@@ -27,6 +27,10 @@
-   localparam int WAIT_ACK = 1;
+--- a/tb/lta_top_tb.sv	2026-12-28 02:19:05.419184943 +0000
++++ b/tb/lta_top_tb.sv	2026-12-28 02:19:05.422652323 +0000
+@@ -28,6 +28,10 @@
    localparam int WAIT_DROP = 2;
+   localparam int HOLD_REQ = 3;
  
 +  // Lock rule of this revision
 +  localparam int LOCK_MARKERS = 3;
@@ -91,7 +92,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    localparam bit [15:0] TOP_ID = 16'h0000;
    localparam bit [15:0] TOP_TIME_LO = 16'h0001;
    localparam bit [15:0] TOP_TIME_HI = 16'h0002;
-@@ -512,7 +516,7 @@
+@@ -562,7 +566,7 @@
  
    // Both resets from time zero, then release
    task automatic start_test();
@@ -100,7 +101,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      for (int l = 0; l < `LTA_LANES; l++)
        new_lane(l, random.below(32));
      lane_on = 0;
-@@ -838,10 +842,10 @@
+@@ -888,10 +892,10 @@
      note("missed markers, drops, slips and field errors");
      push_missed(0, 1, 1);
      push_missed(1, 1, 1);
@@ -115,7 +116,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      for (int l = 6; l < 8; l++) begin
        spec = current_frame(l);
        spec.slip_symbols = l == 6 ? 37 : 70;
-@@ -872,7 +876,7 @@
+@@ -922,7 +926,7 @@
  
      note("a second round of misses on locked lanes");
      push_missed(0, 2, 1);
@@ -124,7 +125,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      run_cycles(800);
  
      for (int l = 0; l < `LTA_LANES; l++) begin
-@@ -1191,10 +1195,10 @@
+@@ -1241,10 +1245,10 @@
      // Lane 10 loses lock while its request waits, and times out while unlocked
  `ifdef LTA_TB_KR4
      if (script_base == 8)
@@ -137,7 +138,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
        gen[10].script[f].miss_marker = 1;
  `endif
  
-@@ -1324,7 +1328,7 @@
+@@ -1374,7 +1378,7 @@
      end
  
      note("the final step of a lock is written when lock drops");
@@ -146,7 +147,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      while (model.lane[1].drops == 0)
        run_cycles(16);
      gen[1].step_toggle = 0;
-@@ -2131,7 +2135,7 @@
+@@ -2471,7 +2475,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
      random = new(seed * 31 + 5);

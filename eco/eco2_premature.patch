@@ -1,10 +1,10 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst
-+++ b/doc/interface.rst
-@@ -355,10 +355,13 @@
-      - An active request is not acknowledged within ``TIMEOUT`` ``clk_core``
-        cycles of being accepted. Raised once per request. ``TIMEOUT`` = 0
-        turns the check off.
+--- a/doc/interface.rst	2026-12-28 02:19:05.436861930 +0000
++++ b/doc/interface.rst	2026-12-28 02:19:05.440372982 +0000
+@@ -376,10 +376,13 @@
+        ``TIMEOUT`` value of the cycle in which it starts, and a request that
+        starts while ``TIMEOUT`` is 0 is not timed. A later write, also of 0,
+        does not change the timeout of a waiting request.
 -
 -A request that changes from one active value to another before it is
 -acknowledged is not judged in the base design. The B stepping flags it as a
@@ -19,7 +19,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A new request starts when the request becomes active from hold. It is
  acknowledged when the acknowledge rises (the opposite status changes from
-@@ -552,8 +555,8 @@
+@@ -589,8 +592,8 @@
       - W1C
       - 0
       - Sticky, one bit per local lane in each field: 3:0 parity error,
@@ -31,9 +31,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - ``TIMEOUT``
       - RW
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst
-+++ b/doc/spec.rst
-@@ -183,8 +183,7 @@
+--- a/doc/spec.rst	2026-12-28 02:19:05.436960305 +0000
++++ b/doc/spec.rst	2026-12-28 02:19:05.440482668 +0000
+@@ -186,8 +186,7 @@
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
     * - Changes to another active value
@@ -43,7 +43,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
     * - Stays active
-@@ -804,7 +803,8 @@
+@@ -1034,7 +1033,8 @@
  existing clock leaves and scan chains. Each change has an RTL patch in
  ``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
  the changed layout against the patched RTL, and its own sign-off run at both
@@ -53,7 +53,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  .. list-table::
     :header-rows: 1
-@@ -834,6 +834,8 @@
+@@ -1530,6 +1530,8 @@
  The self-checking testbench is written from the Interface page and checks the
  top against its own reference model. The lane-level bench of ``lta_quad``
  covers the search bound above at 8, 16 and 32 offsets under both lock rules.
@@ -63,8 +63,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  sequences after a missed frame that the handshake run of the bench does not
  drive yet. The *Design review* page lists the findings on this plan and the
 diff -ruN a/rtl/lta_pair_checker.v b/rtl/lta_pair_checker.v
---- a/rtl/lta_pair_checker.v
-+++ b/rtl/lta_pair_checker.v
+--- a/rtl/lta_pair_checker.v	2026-12-28 02:19:05.437107841 +0000
++++ b/rtl/lta_pair_checker.v	2026-12-28 02:19:05.440698432 +0000
 @@ -8,7 +8,8 @@
      input  wire [3:0]  coefficient_status,
      output wire [1:0]  early_release,
@@ -84,8 +84,8 @@ diff -ruN a/rtl/lta_pair_checker.v b/rtl/lta_pair_checker.v
              // Handshake state
              always @(posedge clk) begin
 diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
---- a/rtl/lta_quad.v
-+++ b/rtl/lta_quad.v
+--- a/rtl/lta_quad.v	2026-12-28 02:19:05.437176720 +0000
++++ b/rtl/lta_quad.v	2026-12-28 02:19:05.440776247 +0000
 @@ -59,6 +59,7 @@
      wire [3:0]   early_release;
      wire [3:0]   no_hold;
@@ -113,8 +113,8 @@ diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
          .word_counts    (word_counts),
          .step_errors    (step_errors),
 diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
---- a/rtl/lta_reg_slice.v
-+++ b/rtl/lta_reg_slice.v
+--- a/rtl/lta_reg_slice.v	2026-12-28 02:19:05.437234808 +0000
++++ b/rtl/lta_reg_slice.v	2026-12-28 02:19:05.440846258 +0000
 @@ -11,6 +11,7 @@
      output reg          rs_ack,
      output reg  [31:0]  rs_rdata,
@@ -158,9 +158,9 @@ diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
      wire timeout_clk;
  
 diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
---- a/tb/lta_ref_model.sv
-+++ b/tb/lta_ref_model.sv
-@@ -568,12 +568,14 @@
+--- a/tb/lta_ref_model.sv	2026-12-28 02:19:05.437379429 +0000
++++ b/tb/lta_ref_model.sv	2026-12-28 02:19:05.440977895 +0000
+@@ -574,12 +574,14 @@
      int early_count;
      int no_hold_count;
      int timeout_count;
@@ -175,7 +175,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
      endfunction
  
      function void reset();
-@@ -581,8 +583,8 @@
+@@ -587,8 +589,8 @@
          variant[v] = '{default: 0};
      endfunction
  
@@ -186,7 +186,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
                                       int unsigned limit);
        checker_state c;
        bit renew_after_ack;
-@@ -593,7 +595,7 @@
+@@ -599,7 +601,7 @@
        bit was_active;
        bit now_active;
        bit expiry;
@@ -195,7 +195,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
        c = variant[v];
        renew_after_ack = v[0];
        ack_first = v[1];
-@@ -635,6 +637,7 @@
+@@ -641,6 +643,7 @@
                c.timed_out = 0;
              end
            end else begin
@@ -203,7 +203,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
              c.timer_on = 1;
              c.timer_start = ts;
              if (!single_timeout)
-@@ -656,8 +659,8 @@
+@@ -662,8 +665,8 @@
      localparam int SPEC_READING = 5;
  
      function void step(longint ts, bit accepted, bit [4:0] new_request, bit ack_rise, int unsigned limit,
@@ -214,7 +214,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
        verdict = step_variant(SPEC_READING, ts, accepted, new_request, ack_rise, limit);
        always_set = verdict;
        any_set = verdict;
-@@ -667,6 +670,8 @@
+@@ -673,6 +676,8 @@
          no_hold_count++;
        if (always_set[2])
          timeout_count++;
@@ -223,7 +223,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
      endfunction
  
      function bit pending();
-@@ -828,8 +833,8 @@
+@@ -840,8 +845,8 @@
      // One core cycle of every lane
      function void step(longint cycle, longint ts, bit [15:0] valid, bit [1023:0] data);
        lane_result result[16];
@@ -234,7 +234,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
        bit ack_rise;
        bit [63:0] record;
        bit [63:0] care;
-@@ -879,7 +884,7 @@
+@@ -891,7 +896,7 @@
            status_value[q][l % 4] = 1;
            status_raised[q][l % 4] = 1;
          end
@@ -243,7 +243,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
            if (always_set[l][v])
              status_value[q][4 + 4 * v + l % 4] = 1;
            else if (any_set[l][v])
-@@ -896,8 +901,8 @@
+@@ -908,8 +913,8 @@
        // Queue the events
        for (int l = 0; l < lanes; l++) begin
          mandatory = result[l].lock_changed || result[l].field_changed || result[l].control_parity ||
@@ -254,7 +254,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          if (!mandatory && !possible)
            continue;
          entry.record = '0;
-@@ -909,13 +914,13 @@
+@@ -921,13 +926,13 @@
          entry.record[23] = result[l].field_changed;
          entry.record[24] = result[l].control_parity;
          entry.record[25] = result[l].status_parity;
@@ -270,7 +270,7 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          if (lane[l].state == SEARCH)
            entry.care[20:16] = 0;
          entry.cycle = cycle;
-@@ -1279,9 +1284,7 @@
+@@ -1312,9 +1317,7 @@
            bit_seen_one |= {8'h0, s.status[q]} | ~{8'hFF, s.status_care[q]};
            bit_seen_zero |= ~{8'h0, s.status[q]} | ~{8'hFF, s.status_care[q]};
          end
@@ -281,9 +281,9 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          expected = $sformatf("bits that can be one %08h, bits that can be zero %08h", bit_seen_one, bit_seen_zero);
          return (value & ~bit_seen_one) == 0 && (~value & ~bit_seen_zero) == 0;
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv
-+++ b/tb/lta_top_tb.sv
-@@ -944,6 +944,86 @@
+--- a/tb/lta_top_tb.sv	2026-12-28 02:19:05.437482011 +0000
++++ b/tb/lta_top_tb.sv	2026-12-28 02:19:05.441116564 +0000
+@@ -1314,6 +1314,86 @@
    endtask
  
    //--------------------------------------------------------------------------------------------------------------
@@ -370,7 +370,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    // History records through the register port
  
    task automatic read_entry(int l, int entry, output bit [63:0] record);
-@@ -1751,6 +1831,7 @@
+@@ -2499,6 +2579,7 @@
        "lock": test_lock();
        "fields": test_fields();
        "handshake": test_handshake();
