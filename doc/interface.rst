@@ -773,7 +773,9 @@ numbers 0 to 7 in bits 35:32, and the latency from lane word to event, the
 queues, the overflow rule and the capture FIFO are those of ``lta_top``. The
 block takes a word on every lane in every cycle, eight lane words per cycle.
 The merge takes one event per cycle from the lane queues in round-robin order
-over the eight lanes, and the stream drains one record per cycle while
+over the eight lanes, so an event waits at most 7 cycles at the head of its queue
+and at most 31 cycles behind three earlier events of its lane, and the stream
+drains one record per cycle while
 ``evt_ready`` is high. Events raised faster than that on average fill the
 queues and are then dropped, as in ``lta_top``.
 

@@ -465,3 +465,33 @@ folder, one page per decision.
      - 0
      - 3,264 derivative's own
      - :doc:`r12_release`
+   * - C1
+     - the four tops from the repaired RTL (not taken)
+     - GDS
+     - -107.6 ``lta_top``, -36.7 grade, +1.8 power-recovered, +68.7 derivative *flow*
+     - -11,381.9 ``lta_top``
+     - +8.1 derivative at FF *flow*
+     - grade: 9,516 tracks over the reserve-adjusted capacity
+     - 0
+     - n/a
+     - :doc:`c1_c3_crossing_repair`
+   * - C2
+     - ``lta_top``, the clock gate moved for its late registers (not taken)
+     - GDS
+     - -123.8 *flow*
+     - -1,315.9
+     - -26.1 *flow*
+     - n/a
+     - 0
+     - n/a
+     - :doc:`c1_c3_crossing_repair`
+   * - C3
+     - the four tops, release 1.4's layouts with the crossing's repair by ECO
+     - GDS, views, sign-off of ``lta_top`` and the target checks in the development folder
+     - +19.0 ``lta_top``, +61.1 grade, +40.8 power-recovered, +106.1 derivative *flow*
+     - 0
+     - +8.0 derivative at FF *flow*
+     - as release 1.4
+     - 0
+     - 22 cells added to each top
+     - :doc:`c1_c3_crossing_repair`
