@@ -144,6 +144,22 @@ while {[llength $frontier]} {
     }
 }
 set core_centre [eco_center $served_register]
+
+# Where the core side of the crossing lies far from its register side, move the gate that
+# carries the busy flag's output beside it as well, and give it the drive for the long
+# wire to the synchronizer. Left at the register side, the flop's own output drove that
+# wire and the scan input behind it, 385 ps of slew in the power-recovered top.
+if {[eco_distance $core_centre $crossing_centre] > [ord::microns_to_dbu 30]} {
+    foreach term [[[$busy_register findITerm QN] getNet] getITerms] {
+        set inst [$term getInst]
+        if {[lsearch -exact $eco_new_insts $inst] < 0 || [lsearch -exact $core_side $inst] >= 0} continue
+        if {[regexp {^INVx\d+_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> vt]} {
+            $inst swapMaster [$eco_db findMaster INVx4_ASAP7_75t_$vt]
+            lappend core_side $inst
+            puts "eco: [eco_plain [$inst getName]] moves to the core side as INVx4_ASAP7_75t_$vt"
+        }
+    }
+}
 foreach inst $eco_new_insts {
     set point [expr {[lsearch -exact $core_side $inst] >= 0 ? $core_centre : $crossing_centre}]
     $inst setLocation {*}$point
