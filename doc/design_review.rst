@@ -866,10 +866,10 @@ the derivative's runs (``runs/k0_k3_four_lane.rst``) and R12 its release run.
      - The spares hang on free-running ``clk_core`` leaves and join the
        ``clk_core`` chains 8 to 10, as in ``lta_top``; the shift simulation
        flushes the final netlist with them: chains of 839 to 840 flops in the
-       partitions, 1,676, 1,665 and 1,668 on ``clk_core`` and 87 on
+       partitions, 1,677, 1,665 and 1,668 on ``clk_core`` and 90 on
        ``clk_reg``. Apply both resets after a scan operation, as for
        ``lta_top``.
-     - ``check-scan`` and ``check-clock`` on the final netlist (K3, R12)
+     - ``check-scan`` and ``check-clock`` on the final netlist (K3, R13)
    * - Y11
      - The review's inputs lacked the SRAM size, east-edge pin room, the
        ``clk_reg`` tree and the partition's pin positions.

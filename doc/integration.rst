@@ -199,6 +199,12 @@ request until ``rst_reg_n`` has been high for 4 ``clk_reg`` cycles. Apply
 both resets after every scan operation before functional use. What each reset
 does alone is given in the *Interface* page, section *Clocks and resets*.
 
+``rst_core_n`` also clears a synchronizer on the register side of the crossing
+at once. A register transfer that a core reset meets before ``reg_ack``
+completes after the reset, with its write applied or its read taken against the
+reset values, so a driver that resets the core need not abandon a pending
+transfer.
+
 Scan
 ----
 

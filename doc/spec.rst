@@ -1511,19 +1511,19 @@ There are 12 scan chains: four in each partition and the top's four, three on
 release 1.1's spare plan, eight sets of 24 cells (three by the register decode
 and five along the merge), added to the routed layout on free-running
 ``clk_core`` leaves and stitched into chains 8 to 10. The top's chains hold
-1,676, 1,665 and 1,668 flops on ``clk_core`` and 87 on ``clk_reg``, and the
-partitions' 839 or 840 each.
+1,677, 1,665 and 1,668 flops on ``clk_core`` and 90 on ``clk_reg`` (run R13,
+with the register crossing's repair), and the partitions' 839 or 840 each.
 
 Power and area
 ~~~~~~~~~~~~~~
 
-Sign-off gives 82.69 mW on the bench's workload (run R12), against ``lta_top``'s
-150.99 mW. The two partitions count at their own 29.77 mW each. The top's own share is
+Sign-off gives 82.69 mW on the bench's workload (run R12, and the same in R13
+with the register crossing's repair), against ``lta_top``'s 150.99 mW. The two partitions count at their own 29.77 mW each. The top's own share is
 23.16 mW: 10.00 mW of fixed allowance for its two SRAMs, 6.34 mW of their Liberty
 power, and 6.82 mW of logic and clock tree, against 15.58 mW in ``lta_top``. With the
 partitions' SRAMs the SRAMs take 34.00 mW of allowance and 31.60 mW of Liberty power,
-and the figures rest on the SRAM model. The top's own cells take 3,264.2 um2 against
-``lta_top``'s 6,157.8 um2, on a die of 47,123 um2 against 76,386 um2. The static IR
+and the figures rest on the SRAM model. The top's own cells take 3,267.7 um2 against
+``lta_top``'s 6,161.3 um2 (run R13), on a die of 47,123 um2 against 76,386 um2. The static IR
 drop at the top is 1.55%, within its 2%.
 
 Verification
