@@ -495,3 +495,13 @@ folder, one page per decision.
      - 0
      - 22 cells added to each top
      - :doc:`c1_c3_crossing_repair`
+   * - R13
+     - all thirteen configurations, release 1.5
+     - sign-off of all thirteen and every target check and proof, from a clean checkout
+     - +35.8 ``lta_top``, +64.9 grade, +38.8 power-recovered, +112.5 derivative *sign-off*
+     - 0
+     - +5.2 power-recovered at FF *sign-off*
+     - 0
+     - 0
+     - 6,161 top's own; 3,268 derivative's own
+     - :doc:`r13_release`
