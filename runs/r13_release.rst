@@ -68,7 +68,8 @@ finish, views and sign-off ran again (1,125 seconds, SIGNOFF PASS).
 ``make signoff-checks``, ``signoff-checks-g1250``, ``signoff-checks-lp`` and
 ``signoff-checks-kr4`` passed, with ``prove-tops`` on all four tops and their bad cases,
 ``prove-multicycle``, ``prove-grade``, ``prove-ready-skid``, ``prove-lp``,
-``prove-lp-rtl`` and ``check-released``. ``.ci/run`` with an empty HOME passed on a fresh clone of ``ac433d9`` (the run's commit with the tools README) in 1,941 seconds.
+``prove-lp-rtl`` and ``check-released``. ``.ci/run`` with an empty HOME passed on a
+fresh clone of ``ac433d9`` (the run's commit with the tools README) in 1,941 seconds.
 
 The tops
 --------
