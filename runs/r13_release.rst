@@ -18,8 +18,9 @@ SIGNOFF ERROR after ``make signoff-checks`` and the sign-off of ``lta_quad_eco1`
 two makes side by side: one ran the eleven remaining sign-offs one after another with
 ``--record`` for the tops, the other ``signoff-checks-g1250``, ``signoff-checks-lp`` and
 ``signoff-checks-kr4``, which run no sign-off. The release bars (``signoff run
---release``) were not run on the tops in this release, for lack of time; R7, R10, R11
-and R12 passed them on the layouts that the ECO changed by 22 cells.
+--release``) then passed on ``lta_top_kr4`` in the same checkout (30 passed, nothing
+open, beside CI). They were not run on the other six tops, for lack of time; R7, R10
+and R11 passed them on the layouts that the ECO changed by 22 cells.
 
 The first make started at 02:50 and was stopped at 03:31. The second part's sign-offs
 took 9,437 seconds (03:31 to 06:09) and its target checks 3,199 seconds beside them. The
@@ -69,7 +70,8 @@ finish, views and sign-off ran again (1,125 seconds, SIGNOFF PASS).
 ``signoff-checks-kr4`` passed, with ``prove-tops`` on all four tops and their bad cases,
 ``prove-multicycle``, ``prove-grade``, ``prove-ready-skid``, ``prove-lp``,
 ``prove-lp-rtl`` and ``check-released``. ``.ci/run`` with an empty HOME passed on a
-fresh clone of ``ac433d9`` (the run's commit with the tools README) in 1,941 seconds.
+fresh clone of ``ac433d9`` (the run's commit with the tools README) in 1,941 seconds, and on a fresh clone of
+``3c5a4d4``, the records commit, in 1,773 seconds.
 
 The tops
 --------
