@@ -70,12 +70,15 @@ What each reset does alone:
    cleared: its core-side flops are reset only by ``rst_reg_n``.
 
    A register request that is in flight when ``rst_core_n`` falls
-   (``reg_req`` high and ``reg_ack`` not yet high), or that is raised while
-   the pin is low, is not acknowledged during the reset. It is served after
-   the reset ends, against the registers' reset values, also when the core
-   served it once before its internal reset began, and ``reg_ack`` rises at
-   most 8 ``clk_reg`` cycles after ``rst_core_n`` rises (one more if the pin
-   moves inside a synchronizer's setup window). A write is therefore
+   (``reg_req`` high and ``reg_ack`` not yet high), that is raised while the
+   pin is low, or that is raised at one of the first two ``clk_reg`` edges
+   after the pin rises, is held until the crossing has seen the core leave
+   its reset, and no ``reg_ack`` rises while the pin is low. The request is
+   served after the reset ends, against the registers' reset values, also
+   when the core served it once before its internal reset began, and
+   ``reg_ack`` rises at most 8 ``clk_reg`` cycles after ``rst_core_n`` rises.
+   If the pin rises inside a synchronizer's setup window, both figures grow
+   by one: the first three edges, and 9 cycles. A write is therefore
    applied after the reset, a read returns the reset value, and a ``HIST_LO``
    read loads the holding register after the reset. A request whose
    ``reg_ack`` rose before ``rst_core_n`` fell stays acknowledged until
@@ -511,11 +514,15 @@ the transfer is done, with ``reg_rdata`` valid for a read. The requester then
 drops ``reg_req``, and the block drops ``reg_ack``. A new request may be
 raised once ``reg_ack`` is low. ``reg_rdata`` is 0 for a write.
 
-Outside a core reset, ``reg_ack`` rises at most 5 ``clk_reg`` cycles after
-``reg_req`` rises, and falls 4 cycles after ``reg_req`` falls. A requester
-that drops ``reg_req`` at the first edge that sees ``reg_ack`` therefore sees
-``reg_ack`` fall at most 10 cycles after it raised ``reg_req``. A request
-that a core reset meets waits as given for ``rst_core_n``.
+For a request raised outside a core reset and after the second ``clk_reg``
+edge that follows the rise of ``rst_core_n`` (the third, if the pin rises
+inside a synchronizer's setup window), ``reg_ack`` rises at most 5
+``clk_reg`` cycles after ``reg_req`` rises, and falls 4 cycles after
+``reg_req`` falls. A requester that drops ``reg_req`` at the first edge that
+sees ``reg_ack`` therefore sees ``reg_ack`` fall at most 10 cycles after it
+raised ``reg_req``. A request that a core reset meets, or that is raised at
+one of those first edges after ``rst_core_n`` rises, is held and waits as
+given for ``rst_core_n`` in *Clocks and resets*.
 
 Writes to read-only registers and to unused addresses are acknowledged and
 do nothing. Reads of unused addresses return 0. Bits that the tables do not

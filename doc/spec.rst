@@ -366,16 +366,20 @@ can't rise. A request that has no ``reg_ack`` when the pin falls, or that is
 raised during the reset, is withdrawn from the core side and held. The core
 may have served it in the cycles before its internal reset began, and the
 reset then clears what the write set or leaves a read's data stale, so the
-request must be served again. The hold is released once the pin's
-synchronizer and the synchronized internal core reset both show the core out
-of reset, and a busy flag from the core side (its synchronized request or its
-acknowledge flag), synchronized into ``clk_reg``, reads low. A withdrawn
-request clears the busy flag within five ``clk_core`` cycles, and the hold
-can't be released until two ``clk_reg`` cycles after the withdrawal, so the
-flag read then is current. The core serves the raised request against the
-reset values. A request whose ``reg_ack`` rose before the pin fell keeps its
-request and flag, so ``reg_ack`` stays high until ``reg_req`` falls and the
-request is not served twice.
+request must be served again. The hold is released once the pin's synchronizer
+and the synchronized internal core reset both show the core out of reset, and
+a busy flag from the core side (its synchronized request or its acknowledge
+flag), synchronized into ``clk_reg``, reads low. The hold is set from the
+synchronizer's output through one more flop, and the request register reads it
+a cycle ahead, so it is not released before the fourth ``clk_reg`` edge after
+the pin rises, and a request raised at the first two edges after the rise is
+held as well (the Interface page gives the figures). A withdrawn request
+clears the busy flag within five ``clk_core`` cycles, and the hold can't be
+released until two ``clk_reg`` cycles after the withdrawal, so the flag read
+then is current. The core serves the raised request against the reset values.
+A request whose ``reg_ack`` rose before the pin fell keeps its request and
+flag, so ``reg_ack`` stays high until ``reg_req`` falls and the request is not
+served twice.
 
 The released layouts of the tops are built from release 1.4's RTL, and the
 repair is a functional ECO at each top's finish

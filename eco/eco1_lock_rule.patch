@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-28 02:19:05.418697721 +0000
-+++ b/doc/interface.rst	2026-12-28 02:19:05.422162126 +0000
-@@ -276,11 +276,11 @@
+--- a/doc/interface.rst	2026-12-28 08:45:11.029554607 +0000
++++ b/doc/interface.rst	2026-12-28 08:45:11.042680856 +0000
+@@ -279,11 +279,11 @@
  * Searching: a match in the current group at offset ``k`` (the lowest, if
    several match) makes ``k`` the candidate, with a marker count of 1.
  * Confirming: 16 valid words after the last marker, the candidate is tested
@@ -15,7 +15,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
    a row the lane drops lock and starts searching in the same group. The
    search resumes with the next valid word.
  * The search moves to the next group (after the last, back to group 0) when
-@@ -288,8 +288,8 @@
+@@ -291,8 +291,8 @@
    current group. It never moves while a candidate is confirmed or the lane
    is locked. With ``P`` = 32 there is one group and the search never moves.
  
@@ -27,8 +27,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Once locked, the frame word ``w`` is window bits ``2k+63 : 2k`` of the
  ``w``-th valid word after the marker's window. A frame is used only when
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-28 02:19:05.418798239 +0000
-+++ b/doc/spec.rst	2026-12-28 02:19:05.422260820 +0000
+--- a/doc/spec.rst	2026-12-28 08:45:11.029820344 +0000
++++ b/doc/spec.rst	2026-12-28 08:45:11.043179590 +0000
 @@ -142,8 +142,9 @@
  At 8 offsets per cycle, acquisition is therefore at most three frames longer
  than at 32, or about 65 cycles at the lanes' 74% fill. Throughput stays one
@@ -41,7 +41,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  The lock update (stage 3) is the one-cycle lock path. It and the aligner must
  keep at least 10% of the period (89 ps) of setup slack at placement, because
-@@ -1034,7 +1035,7 @@
+@@ -1040,7 +1041,7 @@
  existing clock leaves and scan chains. Each change has an RTL patch in
  ``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
  the changed layout against the patched RTL, and its own sign-off run at both
@@ -51,8 +51,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  .. list-table::
     :header-rows: 1
 diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
---- a/rtl/lta_lock_rule.v	2026-12-28 02:19:05.418969189 +0000
-+++ b/rtl/lta_lock_rule.v	2026-12-28 02:19:05.422411883 +0000
+--- a/rtl/lta_lock_rule.v	2026-12-28 07:02:59.000000000 +0000
++++ b/rtl/lta_lock_rule.v	2026-12-28 08:45:11.043586151 +0000
 @@ -6,8 +6,8 @@
      output wire       last_miss
  );
@@ -65,8 +65,8 @@ diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
      localparam [1:0] LAST_MARKER = MARKERS_TO_LOCK - 1;
      localparam [1:0] LAST_MISS = MISSES_TO_DROP - 1;
 diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
---- a/tb/lane_search_tb.sv	2026-12-28 02:19:05.419098541 +0000
-+++ b/tb/lane_search_tb.sv	2026-12-28 02:19:05.422527670 +0000
+--- a/tb/lane_search_tb.sv	2026-12-28 07:02:59.000000000 +0000
++++ b/tb/lane_search_tb.sv	2026-12-28 08:45:11.044419511 +0000
 @@ -234,8 +234,8 @@
  
      // Read the plusargs
@@ -79,8 +79,8 @@ diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
      void'($value$plusargs("lock_markers=%d", lock_markers));
      void'($value$plusargs("drop_misses=%d", drop_misses));
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv	2026-12-28 02:19:05.419184943 +0000
-+++ b/tb/lta_top_tb.sv	2026-12-28 02:19:05.422652323 +0000
+--- a/tb/lta_top_tb.sv	2026-12-28 07:02:59.000000000 +0000
++++ b/tb/lta_top_tb.sv	2026-12-28 08:45:11.044885984 +0000
 @@ -28,6 +28,10 @@
    localparam int WAIT_DROP = 2;
    localparam int HOLD_REQ = 3;

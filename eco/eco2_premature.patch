@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-28 02:19:05.436861930 +0000
-+++ b/doc/interface.rst	2026-12-28 02:19:05.440372982 +0000
-@@ -376,10 +376,13 @@
+--- a/doc/interface.rst	2026-12-28 08:45:11.117904509 +0000
++++ b/doc/interface.rst	2026-12-28 08:45:11.128872459 +0000
+@@ -379,10 +379,13 @@
         ``TIMEOUT`` value of the cycle in which it starts, and a request that
         starts while ``TIMEOUT`` is 0 is not timed. A later write, also of 0,
         does not change the timeout of a waiting request.
@@ -19,7 +19,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A new request starts when the request becomes active from hold. It is
  acknowledged when the acknowledge rises (the opposite status changes from
-@@ -589,8 +592,8 @@
+@@ -596,8 +599,8 @@
       - W1C
       - 0
       - Sticky, one bit per local lane in each field: 3:0 parity error,
@@ -31,8 +31,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - ``TIMEOUT``
       - RW
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-28 02:19:05.436960305 +0000
-+++ b/doc/spec.rst	2026-12-28 02:19:05.440482668 +0000
+--- a/doc/spec.rst	2026-12-28 08:45:11.118133598 +0000
++++ b/doc/spec.rst	2026-12-28 08:45:11.129974341 +0000
 @@ -186,8 +186,7 @@
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
@@ -43,7 +43,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
     * - Stays active
-@@ -1034,7 +1033,8 @@
+@@ -1040,7 +1039,8 @@
  existing clock leaves and scan chains. Each change has an RTL patch in
  ``eco/`` that the build applies to a copy of the RTL, an equivalence proof of
  the changed layout against the patched RTL, and its own sign-off run at both
@@ -53,7 +53,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  .. list-table::
     :header-rows: 1
-@@ -1530,6 +1530,8 @@
+@@ -1536,6 +1536,8 @@
  The self-checking testbench is written from the Interface page and checks the
  top against its own reference model. The lane-level bench of ``lta_quad``
  covers the search bound above at 8, 16 and 32 offsets under both lock rules.
@@ -63,8 +63,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  sequences after a missed frame that the handshake run of the bench does not
  drive yet. The *Design review* page lists the findings on this plan and the
 diff -ruN a/rtl/lta_pair_checker.v b/rtl/lta_pair_checker.v
---- a/rtl/lta_pair_checker.v	2026-12-28 02:19:05.437107841 +0000
-+++ b/rtl/lta_pair_checker.v	2026-12-28 02:19:05.440698432 +0000
+--- a/rtl/lta_pair_checker.v	2026-12-28 07:02:59.000000000 +0000
++++ b/rtl/lta_pair_checker.v	2026-12-28 08:45:11.130427269 +0000
 @@ -8,7 +8,8 @@
      input  wire [3:0]  coefficient_status,
      output wire [1:0]  early_release,
@@ -84,8 +84,8 @@ diff -ruN a/rtl/lta_pair_checker.v b/rtl/lta_pair_checker.v
              // Handshake state
              always @(posedge clk) begin
 diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
---- a/rtl/lta_quad.v	2026-12-28 02:19:05.437176720 +0000
-+++ b/rtl/lta_quad.v	2026-12-28 02:19:05.440776247 +0000
+--- a/rtl/lta_quad.v	2026-12-28 07:02:59.000000000 +0000
++++ b/rtl/lta_quad.v	2026-12-28 08:45:11.130750704 +0000
 @@ -59,6 +59,7 @@
      wire [3:0]   early_release;
      wire [3:0]   no_hold;
@@ -113,8 +113,8 @@ diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
          .word_counts    (word_counts),
          .step_errors    (step_errors),
 diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
---- a/rtl/lta_reg_slice.v	2026-12-28 02:19:05.437234808 +0000
-+++ b/rtl/lta_reg_slice.v	2026-12-28 02:19:05.440846258 +0000
+--- a/rtl/lta_reg_slice.v	2026-12-28 07:02:59.000000000 +0000
++++ b/rtl/lta_reg_slice.v	2026-12-28 08:45:11.131000552 +0000
 @@ -11,6 +11,7 @@
      output reg          rs_ack,
      output reg  [31:0]  rs_rdata,
@@ -158,8 +158,8 @@ diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
      wire timeout_clk;
  
 diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
---- a/tb/lta_ref_model.sv	2026-12-28 02:19:05.437379429 +0000
-+++ b/tb/lta_ref_model.sv	2026-12-28 02:19:05.440977895 +0000
+--- a/tb/lta_ref_model.sv	2026-12-28 07:02:59.000000000 +0000
++++ b/tb/lta_ref_model.sv	2026-12-28 08:45:11.131394309 +0000
 @@ -574,12 +574,14 @@
      int early_count;
      int no_hold_count;
@@ -281,8 +281,8 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          expected = $sformatf("bits that can be one %08h, bits that can be zero %08h", bit_seen_one, bit_seen_zero);
          return (value & ~bit_seen_one) == 0 && (~value & ~bit_seen_zero) == 0;
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv	2026-12-28 02:19:05.437482011 +0000
-+++ b/tb/lta_top_tb.sv	2026-12-28 02:19:05.441116564 +0000
+--- a/tb/lta_top_tb.sv	2026-12-28 07:02:59.000000000 +0000
++++ b/tb/lta_top_tb.sv	2026-12-28 08:45:11.131965508 +0000
 @@ -1314,6 +1314,86 @@
    endtask
  

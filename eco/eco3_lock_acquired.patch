@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-28 02:19:05.455095851 +0000
-+++ b/doc/interface.rst	2026-12-28 02:19:05.458708863 +0000
-@@ -590,7 +590,7 @@
+--- a/doc/interface.rst	2026-12-28 08:45:11.202974271 +0000
++++ b/doc/interface.rst	2026-12-28 08:45:11.212872455 +0000
+@@ -597,7 +597,7 @@
       - 0
       - Sticky, one bit per local lane in each field: 3:0 parity error,
         7:4 early release, 11:8 no hold, 15:12 timeout, 19:16 reserved
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x001
       - ``TIMEOUT``
       - RW
-@@ -634,6 +634,21 @@
+@@ -641,6 +641,21 @@
       - Bits 63:32 of the holding register. The entry bits of this address
         are not used.
  
@@ -33,9 +33,9 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  one to it stays set. A history read that meets a record write of the same
  lane waits one cycle, and a record write between the two reads of a record
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-28 02:19:05.455203131 +0000
-+++ b/doc/spec.rst	2026-12-28 02:19:05.458806957 +0000
-@@ -1028,13 +1028,15 @@
+--- a/doc/spec.rst	2026-12-28 08:45:11.203216375 +0000
++++ b/doc/spec.rst	2026-12-28 08:45:11.213885505 +0000
+@@ -1034,13 +1034,15 @@
  Late changes
  ------------
  
@@ -56,7 +56,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  .. list-table::
     :header-rows: 1
-@@ -1053,6 +1055,16 @@
+@@ -1059,6 +1061,16 @@
       - ``STATUS`` bits 19:16 of the partition, reserved and read as zero in
         the base, with four new flops and the detection beside each pair
         checker.
@@ -73,7 +73,7 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  
  The premature request is the case that the base pair checker leaves unjudged,
  and its rule in the same-cycle cases is given in the pair-checker section
-@@ -1530,6 +1542,9 @@
+@@ -1536,6 +1548,9 @@
  The self-checking testbench is written from the Interface page and checks the
  top against its own reference model. The lane-level bench of ``lta_quad``
  covers the search bound above at 8, 16 and 32 offsets under both lock rules.
@@ -84,8 +84,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  sequences after a missed frame that the handshake run of the bench does not
  drive yet. The *Design review* page lists the findings on this plan and the
 diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
---- a/rtl/lta_quad.v	2026-12-28 02:19:05.455380343 +0000
-+++ b/rtl/lta_quad.v	2026-12-28 02:19:05.458944104 +0000
+--- a/rtl/lta_quad.v	2026-12-28 07:02:59.000000000 +0000
++++ b/rtl/lta_quad.v	2026-12-28 08:45:11.214326901 +0000
 @@ -14,7 +14,7 @@
      input  wire         rs_we,
      input  wire [11:0]  rs_addr,
@@ -105,8 +105,8 @@ diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
          .rs_rdata       (rs_rdata),
          .lane_flags     (lane_flags),
 diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
---- a/rtl/lta_reg_slice.v	2026-12-28 02:19:05.455455945 +0000
-+++ b/rtl/lta_reg_slice.v	2026-12-28 02:19:05.459055592 +0000
+--- a/rtl/lta_reg_slice.v	2026-12-28 07:02:59.000000000 +0000
++++ b/rtl/lta_reg_slice.v	2026-12-28 08:45:11.214651028 +0000
 @@ -7,7 +7,7 @@
      input  wire         rs_req,
      input  wire         rs_we,
@@ -183,8 +183,8 @@ diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
      wire timeout_clk;
  
 diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
---- a/tb/lta_ref_model.sv	2026-12-28 02:19:05.455569547 +0000
-+++ b/tb/lta_ref_model.sv	2026-12-28 02:19:05.459146312 +0000
+--- a/tb/lta_ref_model.sv	2026-12-28 07:02:59.000000000 +0000
++++ b/tb/lta_ref_model.sv	2026-12-28 08:45:11.214955107 +0000
 @@ -700,9 +700,9 @@
      bit [31:0] word_count[16];
      bit [15:0] step_errors[16];
@@ -265,8 +265,8 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          return (value & ~bit_seen_one) == 0 && (~value & ~bit_seen_zero) == 0;
        end
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv	2026-12-28 02:19:05.455721902 +0000
-+++ b/tb/lta_top_tb.sv	2026-12-28 02:19:05.459232253 +0000
+--- a/tb/lta_top_tb.sv	2026-12-28 07:02:59.000000000 +0000
++++ b/tb/lta_top_tb.sv	2026-12-28 08:45:11.215422111 +0000
 @@ -133,8 +133,13 @@
    bit lane_trace_on = 0;
    bit [3:0] lane_trace[$];

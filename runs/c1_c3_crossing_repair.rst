@@ -99,3 +99,77 @@ The new flops take the names of the repaired RTL's synthesis, and each top's fin
 netlist is proved equal to the repaired RTL with the partitions as boxes at every
 compare point (``make prove-tops``): ``lta_top`` 2,001 of 2,001 points, the derivative
 1,231 of 1,231.
+
+Register-port figures after a core reset
+----------------------------------------
+
+The Interface gave ``reg_ack`` at most 5 ``clk_reg`` cycles after ``reg_req`` outside a
+core reset, and let a request wait longer only when it was in flight as ``rst_core_n``
+fell or was raised while the pin was low. A request raised at the first ``clk_reg`` edge
+after the pin rose was acknowledged 6 cycles after ``reg_req``. The RTL was left as it
+is (no transfer is accepted while the core is in reset, and the wait is bounded); the
+Interface (*Clocks and resets*, ``rst_core_n``; *Register port*) and the specification's
+crossing paragraph now state the window.
+
+The window, read from ``rtl/lta_reg_crossing.v`` edge by edge, with E1 the first
+``clk_reg`` edge after the pin rises outside a synchronizer's setup window:
+
+- E1: the first flop of ``lta_reset_flag`` takes the pin; E2: its output (the core-up
+  flag) rises; E3: ``core_down_q`` falls.
+- ``hold_next`` is high at E2 and E3, since ``core_down_q`` is still high there, and
+  ``request_q`` takes ``reg_req & ~hold_next``. At E4 ``hold_next`` is low when the busy
+  flag is low and the synchronized internal core reset shows the core running: the
+  internal reset ends at the fourth ``clk_core`` edge after the rise (about 3.6 ns), and
+  its two-flop synchronizer into ``clk_reg`` has it by E3.
+- A request raised at E1 is registered at E4 in place of E2, two cycles late; one raised
+  at E2 at E4 in place of E3, one cycle late; one raised at E3 on time. Held requests are
+  all registered at E4, so ``reg_ack`` rises by E8, less than 8 cycles after the rise.
+  A rise inside the setup window of the pin's synchronizer moves every step by one edge.
+
+Measured with ``runs/reg_ack_window/reg_ack_window_tb.sv`` on ``lta_top``'s RTL of
+commit ``897cedb`` (the crossing as released in 1.5), in the simulator at four threads:
+clocks at their rated periods (``clk_core`` 889 ps, ``clk_reg`` 10 ns), lanes idle, 400
+transfers without a core reset and 200 for each raise edge, with the pin's rise spread
+over the ``clk_reg`` cycle, each a write of ``EVENT_ENABLE`` or a read of partition 0's
+``TIMEOUT``, of its ``HIST_LO`` (lane 0, entry 0) or of ``FIFO_LEVEL``. Cycles count
+from the edge that raised ``reg_req`` to the edge that raised ``reg_ack``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request raised
+     - Write, ``TIMEOUT``, ``FIFO_LEVEL``
+     - ``HIST_LO`` read
+     - Latest ``reg_ack`` after the rise
+   * - without a core reset
+     - 4 cycles
+     - 4 (3 transfers), 5 (97)
+     - n/a
+   * - at the last edge before the rise (pin low)
+     - 7
+     - 7 (22), 8 (28)
+     - 7.98 cycles
+   * - at E1
+     - 6
+     - 6 (23), 7 (27)
+     - 7.98 cycles
+   * - at E2
+     - 5
+     - 5 (23), 6 (27)
+     - 7.98 cycles
+   * - at E3
+     - 4
+     - 4 (22), 5 (28)
+     - not held
+   * - at E4
+     - 4
+     - 4 (10), 5 (40)
+     - not held
+
+The history read is the slowest, since the SRAM's read makes the acknowledge flag miss
+a ``clk_reg`` edge in most phases; with it a request raised at E2 also exceeds 5 cycles,
+so the window is the first two edges, not one. The bench is a measurement for this
+record: it checks nothing and runs in no regression. It models no setup window (RTL
+simulation), so the window of three edges and the 9 cycles given for a rise inside one
+rest on the reading above. Only ``lta_top`` was simulated; the other tops instantiate
+the same ``lta_reg_crossing`` and were not run with this bench.
