@@ -483,7 +483,10 @@ Ordering and loss
 Events of one lane leave in the order in which they were raised. Events of
 different lanes that are raised in the same cycle or close together may leave
 in any order, so sort them by timestamp and lane when the order matters. The
-merge takes one event a cycle from the lane queues in round-robin order.
+merge takes one event a cycle from the lane queues in round-robin order: after
+serving a lane it serves the first lane above it whose queue holds an event,
+wrapping from the highest lane to lane 0, and the same lane again only when no
+other queue holds one.
 
 With the lane queues and the FIFO empty and ``evt_ready`` high, the record of
 a lane word that is at the ``lane_`` ports in cycle ``n`` is at ``evt_data``

@@ -1583,6 +1583,18 @@ apart at the ports and registers, and stay as known limits of the bench.
      - With three misses to drop both reach the drop together. It differs
        only under the late lock rule, where two misses on lane 11 catch it.
 
+The stream run checks the merge's round-robin order record by record, in every
+top's bench. It fills the FIFO and the lane queues with ``evt_ready`` low for
+two sets of enabled lanes, every lane but lane 0, and lanes 0, 2 and the
+highest lane, then drains them with the lanes idle. Each of the last four
+records of every enabled lane comes from its full queue, and each must come
+from the first lane after the previous record's lane, wrapping at the highest
+lane, whose queue still holds one. The first set shows a merge that serves the
+lowest waiting lane twice in a row after a wrap, the second one that skips a
+waiting lane above an empty one or the highest lane after a wrap. Random
+traffic shows neither, since the model accepts any order of different lanes'
+records.
+
 The power-recovered build's SRAM clock gates are proved against the 1.125 GHz
 grade's RTL, which is the reference of both proofs (SBY with Yices, ``make
 prove-lp-rtl``, in CI and in ``make signoff-checks-lp``). The SRAM model is the

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-28 08:45:11.029554607 +0000
-+++ b/doc/interface.rst	2026-12-28 08:45:11.042680856 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -279,11 +279,11 @@
  * Searching: a match in the current group at offset ``k`` (the lowest, if
    several match) makes ``k`` the candidate, with a marker count of 1.
@@ -27,8 +27,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  Once locked, the frame word ``w`` is window bits ``2k+63 : 2k`` of the
  ``w``-th valid word after the marker's window. A frame is used only when
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-28 08:45:11.029820344 +0000
-+++ b/doc/spec.rst	2026-12-28 08:45:11.043179590 +0000
+--- a/doc/spec.rst
++++ b/doc/spec.rst
 @@ -142,8 +142,9 @@
  At 8 offsets per cycle, acquisition is therefore at most three frames longer
  than at 32, or about 65 cycles at the lanes' 74% fill. Throughput stays one
@@ -51,8 +51,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  .. list-table::
     :header-rows: 1
 diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
---- a/rtl/lta_lock_rule.v	2026-12-28 07:02:59.000000000 +0000
-+++ b/rtl/lta_lock_rule.v	2026-12-28 08:45:11.043586151 +0000
+--- a/rtl/lta_lock_rule.v
++++ b/rtl/lta_lock_rule.v
 @@ -6,8 +6,8 @@
      output wire       last_miss
  );
@@ -65,8 +65,8 @@ diff -ruN a/rtl/lta_lock_rule.v b/rtl/lta_lock_rule.v
      localparam [1:0] LAST_MARKER = MARKERS_TO_LOCK - 1;
      localparam [1:0] LAST_MISS = MISSES_TO_DROP - 1;
 diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
---- a/tb/lane_search_tb.sv	2026-12-28 07:02:59.000000000 +0000
-+++ b/tb/lane_search_tb.sv	2026-12-28 08:45:11.044419511 +0000
+--- a/tb/lane_search_tb.sv
++++ b/tb/lane_search_tb.sv
 @@ -234,8 +234,8 @@
  
      // Read the plusargs
@@ -79,8 +79,8 @@ diff -ruN a/tb/lane_search_tb.sv b/tb/lane_search_tb.sv
      void'($value$plusargs("lock_markers=%d", lock_markers));
      void'($value$plusargs("drop_misses=%d", drop_misses));
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv	2026-12-28 07:02:59.000000000 +0000
-+++ b/tb/lta_top_tb.sv	2026-12-28 08:45:11.044885984 +0000
+--- a/tb/lta_top_tb.sv
++++ b/tb/lta_top_tb.sv
 @@ -28,6 +28,10 @@
    localparam int WAIT_DROP = 2;
    localparam int HOLD_REQ = 3;
@@ -92,7 +92,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    localparam bit [15:0] TOP_ID = 16'h0000;
    localparam bit [15:0] TOP_TIME_LO = 16'h0001;
    localparam bit [15:0] TOP_TIME_HI = 16'h0002;
-@@ -562,7 +566,7 @@
+@@ -558,7 +562,7 @@
  
    // Both resets from time zero, then release
    task automatic start_test();
@@ -101,7 +101,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      for (int l = 0; l < `LTA_LANES; l++)
        new_lane(l, random.below(32));
      lane_on = 0;
-@@ -888,10 +892,10 @@
+@@ -884,10 +888,10 @@
      note("missed markers, drops, slips and field errors");
      push_missed(0, 1, 1);
      push_missed(1, 1, 1);
@@ -116,7 +116,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      for (int l = 6; l < 8; l++) begin
        spec = current_frame(l);
        spec.slip_symbols = l == 6 ? 37 : 70;
-@@ -922,7 +926,7 @@
+@@ -918,7 +922,7 @@
  
      note("a second round of misses on locked lanes");
      push_missed(0, 2, 1);
@@ -125,7 +125,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      run_cycles(800);
  
      for (int l = 0; l < `LTA_LANES; l++) begin
-@@ -1241,10 +1245,10 @@
+@@ -1237,10 +1241,10 @@
      // Lane 10 loses lock while its request waits, and times out while unlocked
  `ifdef LTA_TB_KR4
      if (script_base == 8)
@@ -138,7 +138,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
        gen[10].script[f].miss_marker = 1;
  `endif
  
-@@ -1374,7 +1378,7 @@
+@@ -1370,7 +1374,7 @@
      end
  
      note("the final step of a lock is written when lock drops");
@@ -147,7 +147,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      while (model.lane[1].drops == 0)
        run_cycles(16);
      gen[1].step_toggle = 0;
-@@ -2471,7 +2475,7 @@
+@@ -2549,7 +2553,7 @@
      void'($value$plusargs("seed=%d", seed));
      void'($value$plusargs("period_ns=%f", core_period));
      random = new(seed * 31 + 5);

@@ -1,6 +1,6 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-28 08:45:11.117904509 +0000
-+++ b/doc/interface.rst	2026-12-28 08:45:11.128872459 +0000
+--- a/doc/interface.rst
++++ b/doc/interface.rst
 @@ -379,10 +379,13 @@
         ``TIMEOUT`` value of the cycle in which it starts, and a request that
         starts while ``TIMEOUT`` is 0 is not timed. A later write, also of 0,
@@ -19,7 +19,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  
  A new request starts when the request becomes active from hold. It is
  acknowledged when the acknowledge rises (the opposite status changes from
-@@ -596,8 +599,8 @@
+@@ -599,8 +602,8 @@
       - W1C
       - 0
       - Sticky, one bit per local lane in each field: 3:0 parity error,
@@ -31,8 +31,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
       - ``TIMEOUT``
       - RW
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-28 08:45:11.118133598 +0000
-+++ b/doc/spec.rst	2026-12-28 08:45:11.129974341 +0000
+--- a/doc/spec.rst
++++ b/doc/spec.rst
 @@ -186,8 +186,7 @@
       - Set if the acknowledge rises in this cycle, else cleared
       - Loaded with ``TIMEOUT`` and started, unless the acknowledge rises
@@ -63,8 +63,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  sequences after a missed frame that the handshake run of the bench does not
  drive yet. The *Design review* page lists the findings on this plan and the
 diff -ruN a/rtl/lta_pair_checker.v b/rtl/lta_pair_checker.v
---- a/rtl/lta_pair_checker.v	2026-12-28 07:02:59.000000000 +0000
-+++ b/rtl/lta_pair_checker.v	2026-12-28 08:45:11.130427269 +0000
+--- a/rtl/lta_pair_checker.v
++++ b/rtl/lta_pair_checker.v
 @@ -8,7 +8,8 @@
      input  wire [3:0]  coefficient_status,
      output wire [1:0]  early_release,
@@ -84,8 +84,8 @@ diff -ruN a/rtl/lta_pair_checker.v b/rtl/lta_pair_checker.v
              // Handshake state
              always @(posedge clk) begin
 diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
---- a/rtl/lta_quad.v	2026-12-28 07:02:59.000000000 +0000
-+++ b/rtl/lta_quad.v	2026-12-28 08:45:11.130750704 +0000
+--- a/rtl/lta_quad.v
++++ b/rtl/lta_quad.v
 @@ -59,6 +59,7 @@
      wire [3:0]   early_release;
      wire [3:0]   no_hold;
@@ -113,8 +113,8 @@ diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
          .word_counts    (word_counts),
          .step_errors    (step_errors),
 diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
---- a/rtl/lta_reg_slice.v	2026-12-28 07:02:59.000000000 +0000
-+++ b/rtl/lta_reg_slice.v	2026-12-28 08:45:11.131000552 +0000
+--- a/rtl/lta_reg_slice.v
++++ b/rtl/lta_reg_slice.v
 @@ -11,6 +11,7 @@
      output reg          rs_ack,
      output reg  [31:0]  rs_rdata,
@@ -158,8 +158,8 @@ diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
      wire timeout_clk;
  
 diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
---- a/tb/lta_ref_model.sv	2026-12-28 07:02:59.000000000 +0000
-+++ b/tb/lta_ref_model.sv	2026-12-28 08:45:11.131394309 +0000
+--- a/tb/lta_ref_model.sv
++++ b/tb/lta_ref_model.sv
 @@ -574,12 +574,14 @@
      int early_count;
      int no_hold_count;
@@ -281,9 +281,9 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          expected = $sformatf("bits that can be one %08h, bits that can be zero %08h", bit_seen_one, bit_seen_zero);
          return (value & ~bit_seen_one) == 0 && (~value & ~bit_seen_zero) == 0;
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv	2026-12-28 07:02:59.000000000 +0000
-+++ b/tb/lta_top_tb.sv	2026-12-28 08:45:11.131965508 +0000
-@@ -1314,6 +1314,86 @@
+--- a/tb/lta_top_tb.sv
++++ b/tb/lta_top_tb.sv
+@@ -1310,6 +1310,86 @@
    endtask
  
    //--------------------------------------------------------------------------------------------------------------
@@ -370,7 +370,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    // History records through the register port
  
    task automatic read_entry(int l, int entry, output bit [63:0] record);
-@@ -2499,6 +2579,7 @@
+@@ -2577,6 +2657,7 @@
        "lock": test_lock();
        "fields": test_fields();
        "handshake": test_handshake();

@@ -1,7 +1,7 @@
 diff -ruN a/doc/interface.rst b/doc/interface.rst
---- a/doc/interface.rst	2026-12-28 08:45:11.202974271 +0000
-+++ b/doc/interface.rst	2026-12-28 08:45:11.212872455 +0000
-@@ -597,7 +597,7 @@
+--- a/doc/interface.rst
++++ b/doc/interface.rst
+@@ -600,7 +600,7 @@
       - 0
       - Sticky, one bit per local lane in each field: 3:0 parity error,
         7:4 early release, 11:8 no hold, 15:12 timeout, 19:16 reserved
@@ -10,7 +10,7 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
     * - 0x001
       - ``TIMEOUT``
       - RW
-@@ -641,6 +641,21 @@
+@@ -644,6 +644,21 @@
       - Bits 63:32 of the holding register. The entry bits of this address
         are not used.
  
@@ -33,8 +33,8 @@ diff -ruN a/doc/interface.rst b/doc/interface.rst
  one to it stays set. A history read that meets a record write of the same
  lane waits one cycle, and a record write between the two reads of a record
 diff -ruN a/doc/spec.rst b/doc/spec.rst
---- a/doc/spec.rst	2026-12-28 08:45:11.203216375 +0000
-+++ b/doc/spec.rst	2026-12-28 08:45:11.213885505 +0000
+--- a/doc/spec.rst
++++ b/doc/spec.rst
 @@ -1034,13 +1034,15 @@
  Late changes
  ------------
@@ -84,8 +84,8 @@ diff -ruN a/doc/spec.rst b/doc/spec.rst
  sequences after a missed frame that the handshake run of the bench does not
  drive yet. The *Design review* page lists the findings on this plan and the
 diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
---- a/rtl/lta_quad.v	2026-12-28 07:02:59.000000000 +0000
-+++ b/rtl/lta_quad.v	2026-12-28 08:45:11.214326901 +0000
+--- a/rtl/lta_quad.v
++++ b/rtl/lta_quad.v
 @@ -14,7 +14,7 @@
      input  wire         rs_we,
      input  wire [11:0]  rs_addr,
@@ -105,8 +105,8 @@ diff -ruN a/rtl/lta_quad.v b/rtl/lta_quad.v
          .rs_rdata       (rs_rdata),
          .lane_flags     (lane_flags),
 diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
---- a/rtl/lta_reg_slice.v	2026-12-28 07:02:59.000000000 +0000
-+++ b/rtl/lta_reg_slice.v	2026-12-28 08:45:11.214651028 +0000
+--- a/rtl/lta_reg_slice.v
++++ b/rtl/lta_reg_slice.v
 @@ -7,7 +7,7 @@
      input  wire         rs_req,
      input  wire         rs_we,
@@ -183,8 +183,8 @@ diff -ruN a/rtl/lta_reg_slice.v b/rtl/lta_reg_slice.v
      wire timeout_clk;
  
 diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
---- a/tb/lta_ref_model.sv	2026-12-28 07:02:59.000000000 +0000
-+++ b/tb/lta_ref_model.sv	2026-12-28 08:45:11.214955107 +0000
+--- a/tb/lta_ref_model.sv
++++ b/tb/lta_ref_model.sv
 @@ -700,9 +700,9 @@
      bit [31:0] word_count[16];
      bit [15:0] step_errors[16];
@@ -265,12 +265,12 @@ diff -ruN a/tb/lta_ref_model.sv b/tb/lta_ref_model.sv
          return (value & ~bit_seen_one) == 0 && (~value & ~bit_seen_zero) == 0;
        end
 diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
---- a/tb/lta_top_tb.sv	2026-12-28 07:02:59.000000000 +0000
-+++ b/tb/lta_top_tb.sv	2026-12-28 08:45:11.215422111 +0000
-@@ -133,8 +133,13 @@
+--- a/tb/lta_top_tb.sv
++++ b/tb/lta_top_tb.sv
+@@ -131,8 +131,13 @@
+   int backlog_transfers;
    bit lane_trace_on = 0;
    bit [3:0] lane_trace[$];
- `endif
 +  realtime core_edge_time;
    event core_tick;
  
@@ -281,7 +281,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    // Inputs of the next clk_core edge, driven by continuous assignment because Verilator 5.046 lost
    // blocking assignments to the DUT inputs made inside the cycle task
    bit ready_next;
-@@ -200,8 +205,10 @@
+@@ -198,8 +203,10 @@
      end
    endtask
  
@@ -293,7 +293,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
  
    always @(negedge rst_core_n) begin
      fall_edge = posedges;
-@@ -257,6 +264,13 @@
+@@ -255,6 +262,13 @@
      return "met by the reset";
    endfunction
  
@@ -307,7 +307,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    // One clk_core cycle: judge outputs, drive inputs, step the model
    task automatic core_cycle();
      bit pair_valid;
-@@ -330,7 +344,7 @@
+@@ -326,7 +340,7 @@
        pair_valid = valid_percent[p] >= 100 || random.chance(valid_percent[p]);
        for (int d = 0; d < 2; d++) begin
          l = 2 * p + d;
@@ -316,7 +316,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
            valid_next = valid_next | (16'b1 << l);
            data_next[64 * l +: 64] = gen[l].next_word();
          end else begin
-@@ -1314,6 +1328,198 @@
+@@ -1310,6 +1324,198 @@
    endtask
  
    //--------------------------------------------------------------------------------------------------------------
@@ -515,7 +515,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
    // History records through the register port
  
    task automatic read_entry(int l, int entry, output bit [63:0] record);
-@@ -2434,6 +2640,10 @@
+@@ -2512,6 +2718,10 @@
      pending_write = 0;
      pending_address = 0;
      pending_data = 0;
@@ -526,7 +526,7 @@ diff -ruN a/tb/lta_top_tb.sv b/tb/lta_top_tb.sv
      reg_result = 0;
      reg_from = 0;
      reg_to = 0;
-@@ -2499,6 +2709,7 @@
+@@ -2577,6 +2787,7 @@
        "lock": test_lock();
        "fields": test_fields();
        "handshake": test_handshake();
